@@ -1,0 +1,105 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work, and again later from the requirements and the plan alone, by working concrete cases through it. Each row below is a case that broke the plan as it then stood, the fix that went into the specification, and the test or run that would have failed on the old plan. Bench runs are named by their plusargs (``test=...``). Model checks are the Murphi models run by ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Reads of a hot line are held while line 63 is in transit. It commits, the remap update is taken a cycle later and the entry is freed. The replays then miss, go to the old slow page, which now holds the cold data, and held writes overwrite it. A freed entry reused at once also gives a request in C3 another swap's bits.
+     - high
+     - The DONE update waits until all lines are committed and no held request refers to the entry. Later requests ignore the entry, and it is freed only when the requests taken up to the handshake have passed the match and no held request refers to it. Held requests keep their entry.
+     - pipeline model (retirement); ``test=directed`` (held requests on line 63 with ``remap_ready`` high); RTL assertion that no request is routed by a freed entry
+   * - 2
+     - The fast FIFO has one free slot and ``ft_cmd_ready`` is low. A fast host read is taken, a sequencer command takes the slot a cycle later, and the host read waits past five cycles or is lost.
+     - high
+     - ``host_req_ready`` reserves room in both FIFOs and the held-request queue for every request in C1 to C3, the one offered and the engine commands in C3 and C4. An engine command uses only a slot beyond that reservation.
+     - pipeline model; ``test=backpressure``; the five-cycle RTL assertion
+   * - 3
+     - Host traffic of one fast request per core cycle exceeds what the fast tier drains, every freed slot is promised to the host, and the swap never progresses.
+     - high
+     - While a sequencer has work it gets at least one command slot in four on its tier, by holding ``host_req_ready`` low for a cycle.
+     - ``test=random`` with saturating traffic to one tier during a swap, with a bound on its completion
+   * - 4
+     - With slow reads late, the slow write of a line of the second of two back-to-back swaps enters the slow FIFO before the slow read of the same line, so the read returns the cold data and the hot line is lost.
+     - high
+     - Writes are issued by the tier side, and a line is written only after its own tier's read of that line has left the FIFO.
+     - message model; ``test=random`` with unequal random tier latencies over back-to-back swaps; RTL assertion in the tier port
+   * - 5
+     - Write A to line L is held, L commits and A leaves the queue, while read B to L in C2 finds no held request and reaches the FIFO a cycle ahead of A. B returns data from before A.
+     - high
+     - A released request stays visible to the C2 compare until it has passed C1. Younger requests then follow it in pipeline order.
+     - pipeline model (replay release); ``test=directed``
+   * - 6
+     - After the last slow read beat, the landed count went to core, through C3 and C4 and the FIFO, and back as a commit: about 138 slow cycles against a limit of 136.
+     - medium
+     - Writes start at the tier side as lines land, with no round trip through core.
+     - ``test=workload``, ``FIGURE swap_st_cycles``
+   * - 7
+     - A slow reset clears the slow-to-fast buffer but not the core-to-fast FIFO, so a fast write waits for data that never comes. A core reset leaves landed lines in a staging buffer that the next swap takes as its own.
+     - high
+     - Every reset aborts all live swaps through a four-phase handshake that clears the staging buffers with their synchronized pointer copies, the write engines and counts, drops engine commands of the old epoch and discards owed read returns.
+     - ``test=reset_core``, ``test=reset_ft``, ``test=reset_st``, each followed by a swap whose data is checked
+   * - 8
+     - A line's two writes commit apart, so some lines have one copy only, in a staging buffer. A fast reset clears it, and a single line count can't describe those lines.
+     - high
+     - A tier reset is taken as the reset of its controller. An aborted swap reports ``remap_lines`` (committed) and ``remap_started`` (read issued); lines between are undefined and later lines keep their data.
+     - ``test=reset_ft``, ``test=reset_st`` check the abort report and the untouched lines
+   * - 9
+     - The fast reset reaches core a few core edges late, and requests taken meanwhile meet a FIFO being cleared and are lost.
+     - high
+     - The command FIFOs keep their core side and host commands through a tier reset, and ready follows FIFO space.
+     - ``test=reset_ft``, ``test=reset_st`` with a request in every cycle around the reset
+   * - 10
+     - C3 held the 64-to-1 line select as well as the combine, the decision and the arbitration: 1,085 ps of logic against about 920 ps.
+     - high
+     - Each entry selects its own line bits in C2, beside the compare, and C3 combines them by the hit vector with a bypass for same-cycle updates.
+     - placed timing at SS (runs/); the bypass in the pipeline model
+   * - 11
+     - With ``scan_en`` held at 1, the timer passes no edge through the clock gates, so the flow leaves the gated flops untimed in shift while sign-off times them.
+     - high
+     - The flow's SDC leaves ``scan_en`` and ``scan_mode`` free; only the sign-off mode files hold them.
+     - sign-off hold in ``shift`` at FF
+   * - 12
+     - A scan clock pin at the north-east end gives a trunk of 274 um to the far clock mux, about 490 ps of insertion in shift.
+     - medium
+     - ``scan_clk`` enters beside ``core_clk`` at the north centre, and each functional tree is budgeted at 250 ps at SS.
+     - own insertion and skew report in both modes
+   * - 13
+     - The fast tier is reset while the slow controller has taken a write command and its low beat, with ``st_wr_ready`` low. The abort clears the write engine, the high beat is never sent, and every later engine write is off by one beat.
+     - high
+     - A tier port that is not in reset completes the command it has offered and both beats of every write whose command was taken before it acknowledges an abort or stops for a core reset.
+     - ``test=reset_ft`` and ``test=reset_core`` with ``wr_ready`` low at the reset, followed by a checked swap
+   * - 14
+     - A held write to a committed line is released after an abort and sent to the old location, which by then holds the other page's data.
+     - high
+     - Held requests of an aborted swap are routed by their line's committed bit.
+     - message model (abort); ``test=reset_ft``
+   * - 15
+     - A core reset clears the FIFO write pointer while the tier side has not yet seen the reset state, so it issues a stale command from the FIFO. Zero-delay simulation does not show it.
+     - high
+     - The core reset state crosses first, and the write pointers are cleared six core cycles later. Each tier side likewise clears what crosses out of it six of its cycles after its own reset.
+     - ``test=reset_core``; the ordering argument in the plan (Clocks and resets)
+   * - 16
+     - One request every few cycles to a committed line keeps a held request in flight, so the DONE update never rises.
+     - medium
+     - A released request is visible only while in C1 (row 5). The remaining exposure is stated in the plan.
+     - pipeline model (stream variant); ``test=directed``
+   * - 17
+     - Hold repair on the 584 functional inputs, with a minimum input delay of 0 ns counted from the clock pin, would take about 7 % of the cell area.
+     - low
+     - None in the design. Port budgets count from the mean clock arrival at the port registers, so an input needs only hold time, skew and uncertainty, not the insertion delay. The hold-buffer share is measured after the clock tree.
+     - hold-buffer share on the routed database (open until the clock tree is built)
+   * - 18
+     - A push into a full descriptor queue had no defined outcome, and there is no read path to see it.
+     - medium
+     - The push is dropped and reported with status DROPPED. A user who keeps at most 128 descriptors awaiting their update never loses one.
+     - ``test=directed``

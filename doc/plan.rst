@@ -1,0 +1,158 @@
+===================
+Killyleagh-PME plan
+===================
+
+Killyleagh-PME is the page migration and remap engine of a tiered CXL memory expander. It swaps a hot page in the slow tier (DDR4-2666 behind its controller) with a cold page in the fast tier (DDR5-6400), one 64-byte line at a time, while host traffic keeps running, and it sends every host request to the old or the new location of its line. What is seen at the ports is specified in the interface document (Killyleagh-PME interface); this plan describes how the block does it, how it is laid out and clocked, and where its sizes and margins come from.
+
+The block is built in ASAP7 and signed off at SS (0.63 V, 100 C) at a 1.0 GHz core clock, in a functional mode (``func``) and a scan-shift mode (``shift``). It is implemented flat, as one level called ``pme_top``.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Contents
+   * - ``host_pipe``
+     - core
+     - four-stage request pipeline (C1 capture, C2 compare, C3 decide, C4 issue)
+   * - ``cfg_regs``
+     - core
+     - configuration decode and descriptor assembly
+   * - ``desc_queue``
+     - core
+     - 128 descriptors of 128 bits in two single-port 128x64 macros
+   * - ``match_table``
+     - core
+     - ``SWAP_ENTRIES`` entries: slow page, fast page, committed bitmap, in-transit bitmap, state
+   * - ``replay_queue``
+     - core
+     - 16 held requests with their entry and line
+   * - ``swap_sched``
+     - core
+     - starts descriptors, rejects and drops, retires entries, drives the remap update, runs the abort handshake
+   * - ``swap_seq`` (two)
+     - core
+     - one per tier: the swap's write job and line reads, read credits, commit tracking
+   * - ``cmd_fifo`` (two)
+     - core to tier
+     - 16 commands of 64 bits in flops, written at core_clk and read at the tier clock, Gray pointers
+   * - ``tier_port`` (two)
+     - ft, st
+     - command issue, the write engine, read returns into the outgoing staging buffer, the Gray count of written lines
+   * - ``stage_buf`` (two)
+     - ft to st, st to ft
+     - mixed-clock FIFO of four two-clock 128x64 macros, 64 lines of 512 bits
+   * - wrappers
+     - any
+     - ``sync_2ff``, ``reset_sync``, ``clock_gate``, ``clock_mux``, ``sram_sp_128x64``, ``sram_2c_128x64``
+
+The staging buffers follow the mixed-clock FIFO structure described in "BBVC-3D-NoC: An Efficient 3D NoC Architecture Using Bidirectional Bisynchronous Vertical Channels" (Section II, bisynchronous FIFOs between routers of different clock frequencies): storage written on one clock and read on the other, with Gray-coded pointers crossing through synchronizers. Here the storage is a two-clock register-file macro, and the free space comes back to the writer as a credit through core rather than as a read pointer.
+
+Host path
+=========
+
+A request is taken at the port and passes four core stages. The customer's budget from the handshake to the write into the tier's command FIFO is five cycles, because the controllers' read latency already counts it. We use four and keep the fifth as timing margin. The bound is an RTL assertion.
+
+1. C1 registers the request and replicates the page number into four registers, each driving a quarter of the page comparators. A released held request enters here, ahead of new requests.
+2. C2 compares the page with the 2 x ``SWAP_ENTRIES`` page registers (48 comparators at 24 entries) and the line address with the 16 held requests and the request in C1 if it is a replay. In parallel every entry selects its own committed and in-transit bits for the line, so that the 64-to-1 select sits in C2 beside the compare.
+3. C3 combines those bits by the hit vector, applies a bypass for the state changes made in the previous cycle, decides the destination, and arbitrates the sequencers' commands into free slots.
+4. C4 writes the command into its tier's FIFO.
+
+At SS a 40-bit compare with its fanout buffers takes about 300 ps, and the 64-to-1 select about 250 ps, side by side in C2. C3 holds the 24-way combine, the decision and the arbitration, about 600 ps. Each stage has about 920 ps after clock-to-output, 5 % derate and 30 ps of uncertainty.
+
+``host_req_ready`` is a register. It is high only when each FIFO and the held-request queue have room for every request in C1 to C3, the request that may be offered next, and the engine commands in C3 and C4. A request's tier is known only in C3, so each request in flight reserves a slot in both FIFOs and in the queue. An engine command uses only a slot beyond that reservation, so an accepted request never waits at C4. While a sequencer has work it is given at least one slot in four on its tier.
+
+Swaps
+=====
+
+``swap_sched`` takes the head of the descriptor queue into a free entry, or rejects it, or leaves it waiting while one of its pages is live. Swaps are worked in start order. Each ``swap_seq`` sends its tier a write job (its page) and then the reads of its 64 lines, in order, through C3. A fast read needs a credit for the fast-to-slow buffer (64 lines), which comes back when the slow side has written that line, and likewise in the other direction. Because the buffers hold one page each, an unloaded swap never waits for a credit.
+
+Each ``tier_port`` keeps up to four write jobs. Its write engine writes line k of the oldest job as soon as line k has landed in its incoming buffer and its own tier's read of line k has left the FIFO. That order means no write overtakes the read of the same address, and no other command to the address can come between them because the line is in transit. The tier port counts written lines in Gray code. Core synchronizes both counts, and a line is committed when both tiers have written it. The count is also the credit return of the buffer that the port drains.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Reason
+   * - staging buffer
+     - 64 lines (128 rows of 256 bits)
+     - one page, so a swap never waits for credit unless the next swap's reads run ahead
+   * - command FIFO
+     - 16
+     - covers the crossing and a controller stall of a few cycles at full host rate; ready follows its space
+   * - write jobs per tier port
+     - 4
+     - a port's reads run at most 128 lines ahead of its writes (two credits' worth), so at most three jobs are open
+   * - written count
+     - 8 bits
+     - counts at most 128 lines ahead of core's copy, so the wrap is never ambiguous
+   * - held requests
+     - 16
+     - the plan's figure; a full queue lowers ready
+
+Throughput
+----------
+
+An unloaded swap is bound by the slow tier's read-return channel, 64 lines of two beats, so about 128 slow cycles. The slow writes of the fast data overlap it, since fast data lands earlier. After the last slow beat lands, the fast write of that line needs the write pointer to cross into ft_clk (two to three ft cycles), a macro read (one) and two write beats (two), about six ft cycles or five slow cycles. So the figure should be about 133 slow cycles, inside the limit of 136.
+
+Clocks and resets
+=================
+
+Each functional clock enters on its pin and passes one ``clock_mux`` beside the pin, which selects ``scan_clk`` while ``scan_mode`` is 1. The three trees are rooted at their pins: core_clk at the north centre, ft_clk on the south edge about a quarter of the way from the west end, st_clk about a quarter of the way from the east end. ``scan_clk`` enters beside ``core_clk``, so no mux is more than about 140 um from it. Each functional tree is budgeted at 250 ps of insertion at SS, under the limit of 350 ps, because in shift the scan clock's trunk to the tier muxes comes on top.
+
+Every staging macro takes its write clock from one tier's tree and its read clock from the other's, whose roots lie at opposite ends of the strip. Every macro input is launched from a falling-edge register in the macro's own channel. That gives half a period of hold margin against the macros' 50 ps hold time and leaves half a period for a short setup path.
+
+Large register groups (entry bitmaps and pages, held requests, FIFO words, staging registers) are clock gated through ``clock_gate``, whose test enable is ``scan_en``. The flow's SDC leaves ``scan_en`` and ``scan_mode`` free, so that placement, the clock tree and repair see the shift paths through the gated registers. Only the sign-off mode files hold them by case analysis.
+
+Crossings
+---------
+
+Every crossing goes through ``sync_2ff``: the Gray pointers of the two command FIFOs and the two staging buffers, the Gray counts of written lines, the abort request and acknowledge, and the reset states. Each is bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns with ``set_false_path -hold``. Command FIFO words and staging data are read only after the synchronized pointer shows them.
+
+A multi-bit value that is reset must not be seen changing before the reset state it follows. A reset clears such a value in a single cycle, so several Gray bits change at once. The rule is that the reset state is sent first and the value is cleared only six cycles of the sending clock later. With a crossing bound of 1.0 ns, a value launched at least 1.0 ns after the reset state can't be captured by an earlier receiving edge than the reset state, so the receiver always sees the reset first and stops reading. Six core cycles (6 ns) and six slow cycles (9 ns) leave a wide margin.
+
+Resets and abort
+----------------
+
+Each reset is asserted asynchronously at the pin and released through ``reset_sync``. All other registers take a synchronous reset from it, because the kit's scan flops have no asynchronous reset. Each reset is also synchronized into the other two domains.
+
+A reset of any domain aborts every live swap. Core raises an abort request to both tier ports and flips the command epoch. A tier port that is not itself in reset completes a command it has offered and both beats of every write whose command was taken, discards the read returns still owed by its controller, waits until every command that was in its FIFO when it saw the request has left (engine commands of the old epoch are dropped, host commands are issued), clears its staging-buffer pointers with their synchronized copies, its write engine and its written count, and then acknowledges. Waiting for the old commands to leave means no old-epoch command is left when the next abort flips the epoch back, so one epoch bit is enough. The sequencers restart only when both sides have acknowledged and the request has been withdrawn.
+
+The aborted entries stay matchable until their report is taken, with their in-transit bits cleared, so held requests and new requests go to the new location for committed lines and to the old one for all others.
+
+The command FIFOs keep their core side and their host commands through a tier reset. The FIFO read pointer is reset only by the core reset, synchronized into the tier domain. A tier reset is taken to reset the tier's controller too.
+
+Scan
+----
+
+Scan uses sixteen chains of at most 1,000 flops, stitched by location after the first global placement. Each chain stays inside one clock domain where the counts allow, with a lockup latch wherever a chain changes domain. The kit's scan flops have only an inverted output, so the chains invert. Falling-edge flops stand at the head of their chains, and no chain ends on a synchronizer's first stage.
+
+Floorplan
+=========
+
+The outline is a 4:1 strip. Its height is set by the CXL transaction layer to the north and the two memory controllers to the south.
+
+- The eight staging macros form one row flush with the south edge at the centre, in mirrored pairs whose pin edges face a shared channel of about 10 um. Each channel holds its macros' input and output registers. The fast-to-slow buffer takes the west half of the row and the slow-to-fast buffer the east half, so each buffer's writer is near.
+- The fast-tier pins take the south edge west of the macro row and the slow-tier pins the east side. The tier logic sits above its pins.
+- The two descriptor-queue macros stand against the north edge east of the host pins, pins facing the core logic.
+- The match table and host pipeline fill the north centre above the macro row, fed from the host pins.
+- Supply rails are on M1 and M2, with straps on M8 and M9 only and via stacks between. Signals route on M1 to M7.
+
+The starting utilization is 53 %, counted as standard cells and macros over the core area on the scan-swapped netlist at the floorplan. The macro area is 2,969 um2 (eight two-clock macros of 8.36 x 33.6 um and two single-port macros of 16.72 x 21.6 um). The macro row is 8 x 8.36 um of macros plus four channels, about 110 um wide.
+
+Pins
+----
+
+There are 1,365 signal pins: 201 on the north edge (166 functional and 35 for scan) and 1,164 on the south edge, 582 for each tier.
+
+Power
+=====
+
+The customer's analysis takes 4 mW per two-clock macro and 3 mW per single-port macro, 38 mW in all. With the standard cells the plan estimates about 75 mW at TT. Static IR drop must stay within 3 % per rail. Because a hierarchy adds its drops, the 3 % is this block's own share; the expander top keeps its own grid's drop within the rest of its budget.
