@@ -1,0 +1,15 @@
+# Tools behind the flow: gatesyn synthesizes, laypnr runs the layout steps of the OpenROAD-flow-scripts
+# make flow. Every other file speaks of synthesis and the router only.
+
+PNR_EXE ?= /usr/local/bin/laypnr
+SYNTH_EXE ?= gatesyn
+
+# synthesis, at the slow corner, into a flat netlist that the layout flow takes as it is
+$(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc)
+	@mkdir -p $(@D)
+	NUM_CORES=$(FLOW_THREADS) $(SYNTH_EXE) tools/synth.tcl $(@D) constraints/flow.sdc $(RTL_FILES) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+
+# The layout tool takes OpenROAD's commands and the flow's steps unchanged, but its database is its
+# own, so layouts go to OpenROAD (pictures) and to sign-off as DEF.
+ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST))
