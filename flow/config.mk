@@ -1,0 +1,44 @@
+# Layout settings for pme_top, read by the OpenROAD-flow-scripts make flow
+
+export DESIGN_NAME = pme_top
+export DESIGN_NICKNAME = pme_top
+export PLATFORM = asap7
+export FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+
+# Libraries: the first threshold gives the flops, clock buffers, taps and fill
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# Corners: the macros have a typical view only, which serves both
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/keepouts.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export MACRO_PLACE_HALO = 1.08 0.54
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Routing layers: signals on M1 to M7 (M1 inside the cells), M8 and M9 kept for supplies
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.62
+
+# Port buffers in RVT, since SLVT is kept for timing repair
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
+
+# Finishing: the two-clock macro ships no layout, like fakeram
+export GDS_ALLOW_EMPTY = fake.*
