@@ -44,7 +44,8 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
-synthesize -effort medium
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort medium -stages $out_dir/stages
 
 report_results
 report_cell_usage -flat > $out_dir/cell_usage.txt

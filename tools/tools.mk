@@ -13,3 +13,6 @@ $(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc)
 # The layout tool takes OpenROAD's commands and the flow's steps unchanged, but its database is its
 # own, so layouts go to OpenROAD (pictures) and to sign-off as DEF.
 ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST))
+
+# equivalence of the placed, scan-stitched netlist with the RTL
+EQUIV_CHECK = NUM_CORES=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) tools/equiv.sh
