@@ -15,5 +15,6 @@ source /opt/signoff/sdc.tcl
 source constraints/host.sdc
 source constraints/fast_tier.sdc
 source constraints/slow_tier.sdc
+source constraints/scan_ports_func.sdc
 source constraints/resets.sdc
 source constraints/crossings.sdc

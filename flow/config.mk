@@ -30,6 +30,12 @@ export MACRO_ROWS_HALO_Y = 0.54
 export MACRO_PLACE_HALO = 1.08 0.54
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
+# Scan: flops swapped for their scan twins at the floorplan, chains stitched after a first placement
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export SCAN_CHAIN_MAX_FLOPS = 1000
+
 # Routing layers: signals on M1 to M7 (M1 inside the cells), M8 and M9 kept for supplies
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

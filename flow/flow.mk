@@ -28,13 +28,14 @@ $(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST)
 # floorplan, macros, taps and power grid
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb.def
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/keepouts.tcl flow/pdn.tcl
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/keepouts.tcl flow/pdn.tcl \
+  flow/scan_swap.tcl
 	$(ORFS) do-floorplan
 
 # global placement
 place: $(FLOW_RESULTS)/3_3_place_gp.odb.def
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Each stage's database is also written as DEF, which OpenROAD and sign-off read.
@@ -67,3 +68,56 @@ flow-ci-cases: place
 	grep -q '^flow-ci: FAIL supply pin .*/VDD is not connected' $(FLOW_LOGS)/case_supply_open.log
 	! grep -q '^flow-ci: all placement checks passed' $(FLOW_LOGS)/case_*.log
 	@echo "flow-ci cases: 4 passed, 0 failed"
+
+# Equivalence of the netlist of global placement, scan chains included, with the RTL
+.PHONY: equiv equiv-cases check-floorplan check-floorplan-cases
+
+equiv: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(EQUIV_CHECK) $(FLOW_BUILD)/equiv $< $(FLOW_BUILD)/synth/stages $(RTL_FILES)
+
+# The check must find one changed gate, as a difference rather than as no answer.
+equiv-cases: $(FLOW_RESULTS)/3_3_place_gp.odb
+	@if EQUIV_EDIT=tests/cases/equiv_one_gate.tcl $(EQUIV_CHECK) $(FLOW_BUILD)/equiv_one_gate $< \
+	    $(FLOW_BUILD)/synth/stages $(RTL_FILES) > $(FLOW_BUILD)/equiv_one_gate.log 2>&1; then \
+	  echo "equiv cases: 0 passed, 1 failed (a changed gate passed)"; exit 1; \
+	fi
+	@grep -v 'at work' $(FLOW_BUILD)/equiv_one_gate.log | tail -6
+	@grep -q 'equivalence: FAIL (.* exit 1;' $(FLOW_BUILD)/equiv_one_gate.log \
+	  || { echo "equiv cases: 0 passed, 1 failed (no difference reported)"; exit 1; }
+	@echo "equiv cases: 1 passed, 0 failed"
+
+# Floorplan and scan targets of the placed design
+CHECK_FLOORPLAN = openroad -no_init -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb.def
+	DEF_FILE=$< SCAN_MAP=$(FLOW_RESULTS)/scan_chains.tsv $(CHECK_FLOORPLAN)
+
+# Each case damages one target of the placed design (tests/cases/floorplan_bad_inputs.tcl) and must
+# make the check print FAIL for that target.
+FLOORPLAN_CASES ?= utilization aspect_ratio keepouts pins_fast_tier staging_macros queue_macros \
+  scan_lockups scan_heads scan_chain_length scan_stage1 scan_enable_tree scan_map supply_layers signal_layers
+CASES_DIR = $(FLOW_BUILD)/floorplan_cases
+
+check-floorplan-cases: $(FLOW_RESULTS)/3_3_place_gp.odb.def
+	@mkdir -p $(CASES_DIR)
+	@failed=0; \
+	for case in $(FLOORPLAN_CASES); do \
+	  rm -f $(CASES_DIR)/$$case.*; \
+	  if ! DEF_FILE=$< SCAN_MAP=$(FLOW_RESULTS)/scan_chains.tsv CASE=$$case CASE_DEF=$(CASES_DIR)/$$case.def \
+	      CASE_SETTINGS=$(CASES_DIR)/$$case.mk CASE_MAP=$(CASES_DIR)/$$case.tsv \
+	      openroad -no_init -exit tests/cases/floorplan_bad_inputs.tcl > $(CASES_DIR)/$$case.make.log 2>&1; then \
+	    echo "case $$case: FAIL, the generator stopped"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  map=$(FLOW_RESULTS)/scan_chains.tsv; [ -f $(CASES_DIR)/$$case.tsv ] && map=$(CASES_DIR)/$$case.tsv; \
+	  settings=flow/config.mk; [ -f $(CASES_DIR)/$$case.mk ] && settings=$(CASES_DIR)/$$case.mk; \
+	  if DEF_FILE=$(CASES_DIR)/$$case.def SCAN_MAP=$$map FLOW_SETTINGS=$$settings $(CHECK_FLOORPLAN) \
+	      > $(CASES_DIR)/$$case.log 2>&1; then \
+	    echo "case $$case: FAIL, the check passed a bad input"; failed=$$((failed + 1)); \
+	  elif grep -q "^FAIL $$case:" $(CASES_DIR)/$$case.log; then \
+	    echo "case $$case: caught: $$(grep "^FAIL $$case:" $(CASES_DIR)/$$case.log | cut -c1-150)"; \
+	  else \
+	    echo "case $$case: FAIL, the check failed without FAIL $$case"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "check-floorplan cases: $$(( $(words $(FLOORPLAN_CASES)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
