@@ -1,0 +1,25 @@
+# Killyleagh-PME: models, bench, layout and sign-off, all from the project root
+
+SHELL := /bin/bash
+SIGNOFF_CONFIG = signoff/pme_top.toml
+
+.PHONY: all model bench mutants ci signoff clean
+
+all: ci
+
+include flow/flow.mk
+
+# Murphi models of the replay and ordering rules (outside CI)
+model:
+	$(MAKE) -C murphi
+
+# testbench on the RTL, as sign-off runs it
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# bench, mutants, the flow to global placement with its checks, equivalence and the early sign-off
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf build/pme_top build/signoff

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# CI: bench and mutants on the RTL, the flow to global placement with its checks, equivalence of the
+# placed netlist, and the early sign-off of the placed layout. Every step runs; any failure fails CI.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+signoff_step() {
+  local out=$1
+  shift
+  signoff run signoff/pme_top.toml "$@" --out "$out" > "$out.log" 2>&1
+  local status=$?
+  tail -40 "$out.log"
+  # --only and --early give PARTIAL at best; FAIL or ERROR is a failure whatever the exit status
+  grep -q '^SIGNOFF \(PARTIAL\|OPEN\|PASS\)' "$out.log" && [ $status -eq 0 ]
+}
+
+mkdir -p build/signoff
+step "function (lock, design, bench, mutants)" signoff_step build/signoff/ci-function --only lock,design,bench,mutants
+step "flow to global placement with its checks" make --no-print-directory flow-ci
+step "flow checks fail on bad inputs" make --no-print-directory flow-ci-cases
+step "floorplan and scan targets" make --no-print-directory check-floorplan
+step "floorplan and scan checks fail on bad inputs" make --no-print-directory check-floorplan-cases
+step "equivalence of the placed netlist with the RTL" make --no-print-directory equiv
+step "equivalence fails on a changed gate" make --no-print-directory equiv-cases
+step "early sign-off of the placed layout" signoff_step build/signoff/ci-early --early build/pme_top/results/asap7/pme_top/base/3_3_place_gp.odb.def
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
