@@ -1,0 +1,74 @@
+`timescale 1ns/1ps
+// Host-side state shared by the test sequence and the port drivers
+package bench_state_pkg;
+  import bench_pkg::*;
+  import host_request_pkg::*;
+
+  // one event per clock, after the edge has been sampled
+  event core_tick;
+  event ft_tick;
+  event st_tick;
+
+  // reset pins, 1 while asserted
+  event reset_change;
+  bit core_reset_pin;
+  bit ft_reset_pin;
+  bit st_reset_pin;
+
+  // host requests waiting to be offered
+  host_request host_queue [$];
+  host_request priority_item;
+  bit          drop_offer;
+  bit          offering;
+  int          items_queued;
+  int          last_taken_serial;
+  host_request last_request;
+
+  // traffic made up when the queue is empty
+  int traffic_pct;
+  int write_pct;
+  int focus_pct;
+  int valid_gap_pct;
+  bit [45:0] hot_lines [$];
+
+  // working set of pages
+  bit [39:0] fast_pages [$];
+  bit [39:0] slow_pages [$];
+  bit [39:0] far_pages [$];
+  bit [39:0] work_pages [$];
+
+  // remap port behaviour
+  int remap_ready_pct;
+  int remap_stall_permille;
+  int remap_stall_min;
+  int remap_stall_max;
+  bit remap_force_low;
+
+  // outputs as sampled at the last core edge
+  bit host_ready_seen;
+  bit remap_valid_seen;
+
+  function automatic void host_defaults();
+    core_reset_pin = 1;
+    ft_reset_pin = 1;
+    st_reset_pin = 1;
+    priority_item = null;
+    drop_offer = 0;
+    offering = 0;
+    items_queued = 0;
+    last_taken_serial = 0;
+    last_request = null;
+    traffic_pct = 0;
+    write_pct = 50;
+    focus_pct = 50;
+    valid_gap_pct = 0;
+    remap_ready_pct = 100;
+    remap_stall_permille = 0;
+    remap_stall_min = 1;
+    remap_stall_max = 1;
+    remap_force_low = 0;
+    host_ready_seen = 0;
+    remap_valid_seen = 0;
+  endfunction
+
+endpackage

@@ -1,0 +1,409 @@
+`timescale 1ns/1ps
+// Top-level testbench of pme_top
+module pme_tb;
+  import bench_pkg::*;
+  import host_request_pkg::*;
+  import swap_record_pkg::*;
+  import pme_ref_pkg::*;
+  import bench_state_pkg::*;
+  import pme_test_pkg::*;
+
+  // ---------------------------------------------------------------
+  // clocks and resets
+
+  logic core_clk = 0;
+  logic ft_clk = 0;
+  logic st_clk = 0;
+  logic scan_clk = 0;
+  logic core_rst_n = 0;
+  logic ft_rst_n = 0;
+  logic st_rst_n = 0;
+
+  // the test sets the pins in the shared state and then raises reset_change
+  always @(reset_change) begin
+    core_rst_n = !core_reset_pin;
+    ft_rst_n = !ft_reset_pin;
+    st_rst_n = !st_reset_pin;
+  end
+
+  initial begin
+    real period;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 1.0;
+    core_period = period;
+    tier_period[0] = 1.25;
+    tier_period[1] = 1.5;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  // tier clocks start with offsets so that no edges meet
+  initial begin
+    #0.31;
+    forever #0.625 ft_clk = ~ft_clk;
+  end
+
+  initial begin
+    #0.73;
+    forever #0.75 st_clk = ~st_clk;
+  end
+
+  initial forever #5.0 scan_clk = ~scan_clk;
+
+  // ---------------------------------------------------------------
+  // design
+
+  logic         host_req_valid = 0;
+  logic         host_req_ready;
+  logic [45:0]  host_req_addr = '0;
+  logic [1:0]   host_req_opcode = '0;
+  logic [15:0]  host_req_tag = '0;
+  logic         remap_valid;
+  logic         remap_ready = 0;
+  logic [39:0]  remap_slow_page;
+  logic [39:0]  remap_fast_page;
+  logic [1:0]   remap_status;
+  logic [6:0]   remap_lines;
+  logic [6:0]   remap_started;
+  logic         ft_cmd_valid;
+  logic         ft_cmd_ready;
+  logic [44:0]  ft_cmd_addr;
+  logic         ft_cmd_write;
+  logic         ft_cmd_host;
+  logic [15:0]  ft_cmd_tag;
+  logic         ft_rd_valid;
+  logic [255:0] ft_rd_data;
+  logic         ft_wr_valid;
+  logic         ft_wr_ready;
+  logic [255:0] ft_wr_data;
+  logic         st_cmd_valid;
+  logic         st_cmd_ready;
+  logic [44:0]  st_cmd_addr;
+  logic         st_cmd_write;
+  logic         st_cmd_host;
+  logic [15:0]  st_cmd_tag;
+  logic         st_rd_valid;
+  logic [255:0] st_rd_data;
+  logic         st_wr_valid;
+  logic         st_wr_ready;
+  logic [255:0] st_wr_data;
+  logic         scan_mode = 0;
+  logic         scan_en = 0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  pme_top dut (
+    .core_clk        (core_clk),
+    .ft_clk          (ft_clk),
+    .st_clk          (st_clk),
+    .scan_clk        (scan_clk),
+    .core_rst_n      (core_rst_n),
+    .ft_rst_n        (ft_rst_n),
+    .st_rst_n        (st_rst_n),
+    .host_req_valid  (host_req_valid),
+    .host_req_ready  (host_req_ready),
+    .host_req_addr   (host_req_addr),
+    .host_req_opcode (host_req_opcode),
+    .host_req_tag    (host_req_tag),
+    .remap_valid     (remap_valid),
+    .remap_ready     (remap_ready),
+    .remap_slow_page (remap_slow_page),
+    .remap_fast_page (remap_fast_page),
+    .remap_status    (remap_status),
+    .remap_lines     (remap_lines),
+    .remap_started   (remap_started),
+    .ft_cmd_valid    (ft_cmd_valid),
+    .ft_cmd_ready    (ft_cmd_ready),
+    .ft_cmd_addr     (ft_cmd_addr),
+    .ft_cmd_write    (ft_cmd_write),
+    .ft_cmd_host     (ft_cmd_host),
+    .ft_cmd_tag      (ft_cmd_tag),
+    .ft_rd_valid     (ft_rd_valid),
+    .ft_rd_data      (ft_rd_data),
+    .ft_wr_valid     (ft_wr_valid),
+    .ft_wr_ready     (ft_wr_ready),
+    .ft_wr_data      (ft_wr_data),
+    .st_cmd_valid    (st_cmd_valid),
+    .st_cmd_ready    (st_cmd_ready),
+    .st_cmd_addr     (st_cmd_addr),
+    .st_cmd_write    (st_cmd_write),
+    .st_cmd_host     (st_cmd_host),
+    .st_cmd_tag      (st_cmd_tag),
+    .st_rd_valid     (st_rd_valid),
+    .st_rd_data      (st_rd_data),
+    .st_wr_valid     (st_wr_valid),
+    .st_wr_ready     (st_wr_ready),
+    .st_wr_data      (st_wr_data),
+    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // ---------------------------------------------------------------
+  // tier controllers
+
+  tier_ctrl #(.TIER(0)) u_ft_ctrl (
+    .clk        (ft_clk),
+    .rst_n      (ft_rst_n),
+    .core_rst_n (core_rst_n),
+    .cmd_valid  (ft_cmd_valid),
+    .cmd_ready  (ft_cmd_ready),
+    .cmd_addr   (ft_cmd_addr),
+    .cmd_write  (ft_cmd_write),
+    .cmd_host   (ft_cmd_host),
+    .cmd_tag    (ft_cmd_tag),
+    .rd_valid   (ft_rd_valid),
+    .rd_data    (ft_rd_data),
+    .wr_valid   (ft_wr_valid),
+    .wr_ready   (ft_wr_ready),
+    .wr_data    (ft_wr_data)
+  );
+
+  tier_ctrl #(.TIER(1)) u_st_ctrl (
+    .clk        (st_clk),
+    .rst_n      (st_rst_n),
+    .core_rst_n (core_rst_n),
+    .cmd_valid  (st_cmd_valid),
+    .cmd_ready  (st_cmd_ready),
+    .cmd_addr   (st_cmd_addr),
+    .cmd_write  (st_cmd_write),
+    .cmd_host   (st_cmd_host),
+    .cmd_tag    (st_cmd_tag),
+    .rd_valid   (st_rd_valid),
+    .rd_data    (st_rd_data),
+    .wr_valid   (st_wr_valid),
+    .wr_ready   (st_wr_ready),
+    .wr_data    (st_wr_data)
+  );
+
+  // ---------------------------------------------------------------
+  // host request driver
+
+  host_request current;
+  int          current_generation = 0;
+  bit [15:0]   current_tag = '0;
+  int          remap_stall = 0;
+  bit          ready_at_negedge = 0;
+  bit          valid_changed = 0;
+  bit          remap_ready_changed = 0;
+  bit          core_rst_at_negedge = 0;
+  bit          last_remap_valid = 0;
+  bit          last_remap_taken = 0;
+  logic [39:0] last_remap_slow = '0;
+  logic [39:0] last_remap_fast = '0;
+  logic [1:0]  last_remap_status = '0;
+  logic [6:0]  last_remap_lines = '0;
+  logic [6:0]  last_remap_started = '0;
+
+  function automatic host_request random_item();
+    bit [39:0] focus [$];
+    bit [39:0] page;
+    int line = $urandom_range(63);
+    int pick = $urandom_range(99);
+    host_request item;
+    model.focus_pages(focus);
+    if (hot_lines.size() > 0) begin
+      bit [45:0] hot = hot_lines[$urandom_range(hot_lines.size() - 1)];
+      page = hot[45:6];
+      line = hot[5:0];
+    end else if (focus.size() > 0 && pick < focus_pct) begin
+      int progress = model.progress_line();
+      page = focus[$urandom_range(focus.size() - 1)];
+      if (progress >= 0 && $urandom_range(1) == 1) begin
+        line = progress - 3 + $urandom_range(5);
+        if (line < 0)
+          line = 0;
+        if (line > 63)
+          line = 63;
+      end
+    end else if (pick < 97 || far_pages.size() == 0) begin
+      page = work_pages[$urandom_range(work_pages.size() - 1)];
+    end else begin
+      page = far_pages[$urandom_range(far_pages.size() - 1)];
+    end
+    item = new($urandom_range(99) < write_pct ? 2'd1 : 2'd0, {page, line[5:0]}, random_line());
+    return item;
+  endfunction
+
+  function automatic void start_offer(host_request item);
+    current = item;
+    offering = 1;
+    current_generation = model.generation;
+    if (current.opcode != 2'd2)
+      current_tag = model.new_tag();
+    else
+      current_tag = current.tag;
+  endfunction
+
+  always @(negedge core_clk) begin
+    bit valid_now;
+    bit next_ready;
+    ready_at_negedge = host_req_ready === 1'b1;
+    core_rst_at_negedge = core_rst_n;
+    if (drop_offer) begin
+      offering = 0;
+      drop_offer = 0;
+    end
+    if (priority_item != null) begin
+      start_offer(priority_item);
+      priority_item = null;
+    end else if (!offering) begin
+      if (host_queue.size() > 0)
+        start_offer(host_queue.pop_front());
+      else if (traffic_pct > 0 && $urandom_range(99) < traffic_pct)
+        start_offer(random_item());
+    end
+    if (offering && current.opcode != 2'd2 && current_generation != model.generation) begin
+      current_generation = model.generation;
+      current_tag = model.new_tag();
+    end
+    valid_now = offering && !(valid_gap_pct > 0 && $urandom_range(99) < valid_gap_pct);
+    valid_changed = valid_now != host_req_valid;
+    host_req_valid <= valid_now;
+    if (valid_now) begin
+      host_req_addr <= current.opcode == 2'd2 ? current.logical : model.physical_address(current.logical);
+      host_req_opcode <= current.opcode;
+      host_req_tag <= current_tag;
+    end else begin
+      host_req_addr <= {$urandom, $urandom};
+      host_req_opcode <= 2'($urandom_range(3));
+      host_req_tag <= 16'($urandom);
+    end
+
+    // remap ready
+    if (remap_force_low) begin
+      next_ready = 0;
+    end else if (remap_stall > 0) begin
+      remap_stall--;
+      next_ready = 0;
+    end else if (remap_stall_permille > 0 && $urandom_range(999) < remap_stall_permille) begin
+      remap_stall = remap_stall_min + $urandom_range(remap_stall_max - remap_stall_min);
+      next_ready = 0;
+    end else begin
+      next_ready = $urandom_range(99) < remap_ready_pct;
+    end
+    remap_ready_changed = next_ready != remap_ready;
+    remap_ready <= next_ready;
+  end
+
+  always @(posedge core_clk) begin
+    if (armed) begin
+      // reset behaviour of the core outputs
+      if (!core_rst_n) begin
+        model.check(host_req_ready !== 1'b1, "host_req", "host_req_ready is 1 during the core reset");
+        model.check(remap_valid !== 1'b1, "remap", "remap_valid is 1 during the core reset");
+      end
+      if (core_rst_n && core_rst_at_negedge && valid_changed && !remap_ready_changed)
+        model.check((host_req_ready === 1'b1) == ready_at_negedge, "host_req",
+                    "host_req_ready changed in the cycle in which host_req_valid changed");
+
+      // host handshake
+      if (host_req_valid && host_req_ready === 1'b1) begin
+        if (trace)
+          $display("[%0.3f ns] host_req take opcode %0d %h tag %h", $realtime, current.opcode, host_req_addr,
+                   host_req_tag);
+        if (current.opcode == 2'd2) begin
+          model.config_write(current.tag[1:0], current.logical);
+          model.requests_taken++;
+        end else begin
+          current.tag = current_tag;
+          current.address = model.physical_address(current.logical);
+          model.host_taken(current);
+          last_request = current;
+        end
+        offering = 0;
+        if (current.serial > 0)
+          last_taken_serial = current.serial;
+      end
+
+      // remap update
+      if (last_remap_valid && !last_remap_taken && core_rst_n) begin
+        model.check(remap_valid === 1'b1, "remap", "remap_valid fell before the update was taken");
+        if (remap_valid === 1'b1)
+          model.check(remap_slow_page == last_remap_slow && remap_fast_page == last_remap_fast
+                      && remap_status == last_remap_status && remap_lines == last_remap_lines
+                      && remap_started == last_remap_started, "remap",
+                      $sformatf("update changed while waiting: was {%h, %h} %0d %0d %0d, now {%h, %h} %0d %0d %0d",
+                                last_remap_slow, last_remap_fast, last_remap_status, last_remap_lines,
+                                last_remap_started, remap_slow_page, remap_fast_page, remap_status, remap_lines,
+                                remap_started));
+      end
+      if (remap_valid === 1'b1 && remap_ready && trace)
+        $display("[%0.3f ns] remap take {%h, %h} status %0d lines %0d started %0d", $realtime, remap_slow_page,
+                 remap_fast_page, remap_status, remap_lines, remap_started);
+      if (remap_valid === 1'b1 && remap_ready)
+        model.report(remap_slow_page, remap_fast_page, remap_status, remap_lines, remap_started);
+      last_remap_valid = remap_valid === 1'b1;
+      last_remap_taken = remap_valid === 1'b1 && remap_ready;
+      last_remap_slow = remap_slow_page;
+      last_remap_fast = remap_fast_page;
+      last_remap_status = remap_status;
+      last_remap_lines = remap_lines;
+      last_remap_started = remap_started;
+    end
+    if (trace && (host_req_ready === 1'b1) != host_ready_seen)
+      $display("[%0.3f ns] host_req_ready %0d", $realtime, host_req_ready);
+    if (trace && (remap_valid === 1'b1) != remap_valid_seen)
+      $display("[%0.3f ns] remap_valid %0d {%h, %h} status %0d", $realtime, remap_valid, remap_slow_page,
+               remap_fast_page, remap_status);
+    host_ready_seen = host_req_ready === 1'b1;
+    remap_valid_seen = remap_valid === 1'b1;
+    -> core_tick;
+  end
+
+  always @(posedge ft_clk)
+    -> ft_tick;
+
+  always @(posedge st_clk)
+    -> st_tick;
+
+  // ---------------------------------------------------------------
+  // main
+
+  pme_test test;
+  string test_name;
+  int seed;
+  real watchdog_ns;
+
+  initial begin
+    armed = 0;
+    host_defaults();
+    controller_defaults();
+    for (int tier = 0; tier < 2; tier++) begin
+      rd_lines_returned[tier] = 0;
+      waiting_writes[tier] = 0;
+      orphan_lines[tier] = 0;
+      half_beat[tier] = 0;
+    end
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    salt = $urandom;
+    model = new();
+    model.run_name = test_name;
+    test = new();
+    $display("run %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+    test.run(test_name);
+    model.summary();
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    if (!$value$plusargs("watchdog_ns=%f", watchdog_ns))
+      watchdog_ns = 200000.0;
+    #(watchdog_ns);
+    model.fail("watchdog", $sformatf("run did not finish within %0.0f ns", watchdog_ns));
+    model.summary();
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,869 @@
+`timescale 1ns/1ps
+// Test sequences of the runs, driving the host side through the shared state
+package pme_test_pkg;
+  import bench_pkg::*;
+  import host_request_pkg::*;
+  import swap_record_pkg::*;
+  import pme_ref_pkg::*;
+  import bench_state_pkg::*;
+
+  // a DONE update must follow within this many core cycles of the start of a
+  // request stream to a committed line of the swap
+  localparam int STREAM_BOUND = 1500;
+
+  `define WAIT_UNTIL(condition, cycles, what) \
+    begin \
+      int waited = 0; \
+      while (!(condition) && waited < (cycles)) begin \
+        @(core_tick); \
+        waited++; \
+      end \
+      if (!(condition)) \
+        model.fail("test", {"timed out waiting for ", what}); \
+    end
+
+  class pme_test;
+
+    // ---------------------------------------------------------------
+    // host side steps
+
+    task wait_core(int cycles);
+      repeat (cycles) @(core_tick);
+    endtask
+
+    task queue_item(host_request item);
+      items_queued++;
+      item.serial = items_queued;
+      host_queue.push_back(item);
+    endtask
+
+    task send_wait(host_request item);
+      queue_item(item);
+      `WAIT_UNTIL(last_taken_serial >= item.serial, 4000, "a host request to be taken")
+    endtask
+
+    task config_write(int index, bit [45:0] data, bit [13:0] upper = 0);
+      host_request item = new(2'd2, data);
+      item.tag = {upper, index[1:0]};
+      send_wait(item);
+    endtask
+
+    task set_enable(bit enable);
+      bit [45:0] data = {$urandom, $urandom};
+      data[0] = enable;
+      config_write(0, data, 14'($urandom));
+    endtask
+
+    task push_swap(bit [39:0] slow, bit [39:0] fast, output int id, input bit unloaded = 0);
+      int previous = model.last_push_id;
+      config_write(1, {6'h0, slow});
+      config_write(2, {6'h0, fast});
+      id = model.last_push_id;
+      if (id == previous)
+        model.abort_run("test", "a descriptor push was not taken");
+      model.swaps[id].unloaded = unloaded;
+    endtask
+
+    task wait_report(int id, int cycles = 20000);
+      `WAIT_UNTIL(model.swaps[id].reported, cycles, $sformatf("the remap update of descriptor %0d", id))
+    endtask
+
+    task read_line(bit [45:0] logical);
+      host_request item = new(2'd0, logical);
+      queue_item(item);
+    endtask
+
+    task write_line(bit [45:0] logical, line_t data);
+      host_request item = new(2'd1, logical, data);
+      queue_item(item);
+    endtask
+
+    task scrub(bit [39:0] logical_page);
+      for (int line = 0; line < 64; line++)
+        read_line({logical_page, line[5:0]});
+    endtask
+
+    task fill(bit [39:0] logical_page);
+      for (int line = 0; line < 64; line++)
+        write_line({logical_page, line[5:0]}, random_line());
+    endtask
+
+    // wait until nothing is in flight and every descriptor is reported
+    task drain(int cycles = 30000);
+      traffic_pct = 0;
+      hot_lines.delete();
+      `WAIT_UNTIL(host_queue.size() == 0 && !offering && model.outstanding_requests() == 0
+                  && model.outstanding_descriptors() == 0, cycles, "the host requests and swaps to drain")
+      if (model.outstanding_requests() != 0 || model.outstanding_descriptors() != 0)
+        model.abort_run("test", "the run cannot go on with requests or swaps stuck");
+      wait_core(40);
+    endtask
+
+    function void check_controllers_quiet(string when);
+      for (int tier = 0; tier < 2; tier++) begin
+        string port = tier == 1 ? "st_wr" : "ft_wr";
+        model.check(waiting_writes[tier] == 0 && !half_beat[tier], port,
+                    $sformatf("%s: %0d engine writes still owed data, half beat %0d", when, waiting_writes[tier],
+                              half_beat[tier]));
+        model.check(orphan_lines[tier] == 0, port,
+                    $sformatf("%s: %0d lines of write data with no command", when, orphan_lines[tier]));
+      end
+    endfunction
+
+    function bit [39:0] random_page(bit tier);
+      bit [39:0] page;
+      page[38:0] = {$urandom, $urandom};
+      page[39] = tier;
+      return page;
+    endfunction
+
+    function void make_pages(int count);
+      fast_pages.delete();
+      slow_pages.delete();
+      far_pages.delete();
+      for (int index = 0; index < count; index++) begin
+        fast_pages.push_back(random_page(0));
+        slow_pages.push_back(random_page(1));
+      end
+      // pages that differ from another working page in one bit
+      fast_pages[1] = fast_pages[0] ^ 40'h1;
+      slow_pages[1] = slow_pages[0] ^ 40'h20_0000_0000;
+      far_pages.push_back(random_page(0));
+      far_pages.push_back(random_page(1));
+      work_pages = {fast_pages, slow_pages};
+      foreach (work_pages[i])
+        model.touch_page(work_pages[i]);
+      foreach (far_pages[i])
+        model.touch_page(far_pages[i]);
+    endfunction
+
+    // a slow and a fast physical page that no waiting descriptor uses
+    function void pick_pair(output bit [39:0] slow, output bit [39:0] fast);
+      int tries = 0;
+      do begin
+        slow = slow_pages[$urandom_range(slow_pages.size() - 1)];
+        fast = fast_pages[$urandom_range(fast_pages.size() - 1)];
+        tries++;
+      end while ((model.page_busy(slow) || model.page_busy(fast)) && tries < 100);
+    endfunction
+
+    task domain_edge(int domain);
+      case (domain)
+        0: @(core_tick);
+        1: @(ft_tick);
+        default: @(st_tick);
+      endcase
+    endtask
+
+    // assert one reset away from its clock edges; an access may be offered
+    // from the first cycle after it ends
+    task reset_domain(int domain, int cycles, host_request first_access = null);
+      real period = domain == 0 ? core_period : tier_period[domain - 1];
+      string name = domain == 0 ? "core" : domain == 1 ? "ft" : "st";
+      domain_edge(domain);
+      #(period * (0.2 + 0.006 * $urandom_range(100)));
+      case (domain)
+        0: begin
+          core_reset_pin = 1;
+          model.core_reset();
+        end
+        1: begin
+          ft_reset_pin = 1;
+          model.tier_reset(0);
+        end
+        default: begin
+          st_reset_pin = 1;
+          model.tier_reset(1);
+        end
+      endcase
+      -> reset_change;
+      $display("[%0.3f ns] %s reset asserted", $realtime, name);
+      repeat (cycles) domain_edge(domain);
+      #(period * 0.3);
+      if (first_access != null) begin
+        items_queued++;
+        first_access.serial = items_queued;
+        priority_item = first_access;
+      end
+      case (domain)
+        0: core_reset_pin = 0;
+        1: ft_reset_pin = 0;
+        default: st_reset_pin = 0;
+      endcase
+      -> reset_change;
+      $display("[%0.3f ns] %s reset released", $realtime, name);
+    endtask
+
+    task reset_all();
+      core_reset_pin = 1;
+      ft_reset_pin = 1;
+      st_reset_pin = 1;
+      repeat (4) @(st_tick);
+      armed = 1;
+      repeat (20) @(st_tick);
+      #0.2;
+      core_reset_pin = 0;
+      ft_reset_pin = 0;
+      st_reset_pin = 0;
+      -> reset_change;
+      wait_core(10);
+    endtask
+
+    function void moderate_backpressure();
+      for (int tier = 0; tier < 2; tier++) begin
+        cmd_ready_pct[tier] = 75;
+        cmd_stall_permille[tier] = 10;
+        cmd_stall_min[tier] = 5;
+        cmd_stall_max[tier] = 30;
+        wr_ready_pct[tier] = 75;
+        wr_stall_permille[tier] = 10;
+        wr_stall_min[tier] = 5;
+        wr_stall_max[tier] = 30;
+        rd_latency_min[tier] = 2;
+        rd_latency_max[tier] = 20;
+        rd_gap_pct[tier] = 20;
+      end
+      remap_ready_pct = 70;
+      remap_stall_permille = 5;
+      remap_stall_min = 10;
+      remap_stall_max = 60;
+    endfunction
+
+    function void ideal_controllers();
+      controller_defaults();
+      remap_ready_pct = 100;
+      remap_stall_permille = 0;
+      remap_force_low = 0;
+    endfunction
+
+    // keep a few descriptors waiting until count swaps were pushed
+    task run_swaps(int count, int outstanding, int reject_pct, int scrub_every);
+      int pushed = 0;
+      while (pushed < count) begin
+        bit [39:0] slow;
+        bit [39:0] fast;
+        int id;
+        `WAIT_UNTIL(model.outstanding_descriptors() < outstanding, 20000, "room for another descriptor")
+        pick_pair(slow, fast);
+        if ($urandom_range(99) < reject_pct) begin
+          if ($urandom_range(1) == 1)
+            slow[39] = 0;
+          else
+            fast[39] = 1;
+        end
+        push_swap(slow, fast, id);
+        pushed++;
+        if (scrub_every > 0 && pushed % scrub_every == 0)
+          scrub(work_pages[$urandom_range(work_pages.size() - 1)]);
+      end
+    endtask
+
+    // write both pages, swap them under light traffic and read them back
+    task checked_swap(string why);
+      bit [39:0] slow;
+      bit [39:0] fast;
+      int id;
+      int checked;
+      pick_pair(slow, fast);
+      fill(model.logical_page(slow));
+      fill(model.logical_page(fast));
+      traffic_pct = 30;
+      push_swap(slow, fast, id);
+      wait_report(id);
+      model.check(model.swaps[id].status == DONE, "remap", $sformatf("%s: swap %0d not DONE", why, id));
+      drain();
+      checked = model.reads_checked;
+      scrub(model.logical_page(slow));
+      scrub(model.logical_page(fast));
+      drain();
+      checked = model.reads_checked - checked;
+      model.check(checked == 128, "test", $sformatf("%s: %0d of 128 reads of the swapped pages were checked", why, checked));
+      $display("[%0.3f ns] %s: swap {%h, %h} checked", $realtime, why, slow, fast);
+    endtask
+
+    // ---------------------------------------------------------------
+    // runs
+
+    task test_workload();
+      ideal_controllers();
+      set_enable(1);
+
+      // unloaded swaps: controllers always ready, reads returned back to back
+      for (int index = 0; index < 3; index++) begin
+        bit [39:0] slow;
+        bit [39:0] fast;
+        int id;
+        pick_pair(slow, fast);
+        push_swap(slow, fast, id, 1);
+        wait_report(id);
+        $display("[%0.3f ns] unloaded swap %0d: first slow read return at %0.3f ns, last write beat at %0.3f ns",
+                 $realtime, id, model.swaps[id].first_st_return_ns, model.swaps[id].last_beat_ns);
+        if (index == 2) begin
+          scrub(model.logical_page(slow));
+          scrub(model.logical_page(fast));
+          drain();
+        end
+      end
+
+      // sustained swaps with host traffic
+      moderate_backpressure();
+      traffic_pct = 60;
+      write_pct = 40;
+      focus_pct = 50;
+      valid_gap_pct = 10;
+      run_swaps(14, 4, 0, 4);
+      drain();
+      check_controllers_quiet("after the workload");
+    endtask
+
+    // a request every cycle to one tier while a swap runs
+    task saturate_tier(int tier);
+      bit [39:0] slow;
+      bit [39:0] fast;
+      bit [39:0] pages [$];
+      int id;
+      int elapsed;
+      realtime start_ns;
+      ideal_controllers();
+      pick_pair(slow, fast);
+      pages = tier == 1 ? slow_pages : fast_pages;
+      foreach (pages[i])
+        if (pages[i] != slow && pages[i] != fast)
+          for (int line = 0; line < 4; line++)
+            hot_lines.push_back({model.logical_page(pages[i]), 6'($urandom_range(63))});
+      traffic_pct = 100;
+      valid_gap_pct = 0;
+      write_pct = 50;
+      push_swap(slow, fast, id);
+      start_ns = $realtime;
+      wait_report(id, STREAM_BOUND + 500);
+      elapsed = int'(($realtime - start_ns) / core_period);
+      model.check(model.swaps[id].reported && elapsed <= STREAM_BOUND, "remap",
+                  $sformatf("swap under saturating traffic to %s reported after %0d core cycles, bound %0d",
+                            tier == 1 ? "st" : "ft", elapsed, STREAM_BOUND));
+      $display("[%0.3f ns] saturating traffic to %s: update after %0d core cycles", $realtime, tier == 1 ? "st" : "ft",
+               elapsed);
+      drain();
+    endtask
+
+    task test_random();
+      for (int tier = 0; tier < 2; tier++) begin
+        cmd_ready_pct[tier] = 50 + $urandom_range(50);
+        cmd_stall_permille[tier] = $urandom_range(20);
+        cmd_stall_min[tier] = 2;
+        cmd_stall_max[tier] = 2 + $urandom_range(60);
+        wr_ready_pct[tier] = 50 + $urandom_range(50);
+        wr_stall_permille[tier] = $urandom_range(20);
+        wr_stall_min[tier] = 2;
+        wr_stall_max[tier] = 2 + $urandom_range(60);
+        rd_latency_min[tier] = 1 + $urandom_range(4);
+        rd_latency_max[tier] = rd_latency_min[tier] + $urandom_range(40);
+        rd_gap_pct[tier] = $urandom_range(40);
+      end
+      remap_ready_pct = 40 + $urandom_range(60);
+      remap_stall_permille = $urandom_range(10);
+      remap_stall_min = 5;
+      remap_stall_max = 80;
+      $display("random settings: cmd ready %0d/%0d %%, wr ready %0d/%0d %%, read latency %0d-%0d/%0d-%0d, remap ready %0d %%",
+               cmd_ready_pct[0], cmd_ready_pct[1], wr_ready_pct[0], wr_ready_pct[1], rd_latency_min[0],
+               rd_latency_max[0], rd_latency_min[1], rd_latency_max[1], remap_ready_pct);
+      set_enable(1);
+      traffic_pct = 50 + $urandom_range(40);
+      write_pct = 30 + $urandom_range(30);
+      focus_pct = 40 + $urandom_range(40);
+      valid_gap_pct = $urandom_range(20);
+      run_swaps(10, 3, 10, 3);
+      drain();
+      saturate_tier($urandom_range(1));
+      foreach (work_pages[i])
+        scrub(work_pages[i]);
+      drain();
+      check_controllers_quiet("after the random run");
+    endtask
+
+    task test_backpressure();
+      for (int tier = 0; tier < 2; tier++) begin
+        cmd_ready_pct[tier] = 70;
+        cmd_stall_permille[tier] = 6;
+        cmd_stall_min[tier] = 100;
+        cmd_stall_max[tier] = 400;
+        wr_ready_pct[tier] = 70;
+        wr_stall_permille[tier] = 6;
+        wr_stall_min[tier] = 100;
+        wr_stall_max[tier] = 400;
+        rd_latency_min[tier] = 1;
+        rd_latency_max[tier] = 10 + 30 * tier;
+        rd_gap_pct[tier] = 30;
+      end
+      remap_ready_pct = 60;
+      remap_stall_permille = 5;
+      remap_stall_min = 100;
+      remap_stall_max = 300;
+      set_enable(1);
+      traffic_pct = 85;
+      write_pct = 50;
+      focus_pct = 60;
+      run_swaps(6, 3, 0, 0);
+      drain(60000);
+      ideal_controllers();
+      foreach (work_pages[i])
+        scrub(work_pages[i]);
+      drain();
+      check_controllers_quiet("after the back-pressure run");
+    endtask
+
+    // each reset alone in mid-swap, then a swap whose data is checked
+    task reset_mid_traffic(int domain);
+      int first;
+      int second;
+      int checked;
+      bit [39:0] slow;
+      bit [39:0] fast;
+      host_request access;
+      moderate_backpressure();
+      rd_latency_min[1] = 10;
+      rd_latency_max[1] = 40;
+      traffic_pct = 60;
+      write_pct = 50;
+      focus_pct = 70;
+      valid_gap_pct = 0;
+      pick_pair(slow, fast);
+      push_swap(slow, fast, first);
+      pick_pair(slow, fast);
+      push_swap(slow, fast, second);
+      `WAIT_UNTIL(model.swaps[first].reads_taken[1] >= 20, 8000, "the first swap to reach line 20")
+
+      // held requests to lines in transit, then a request every cycle around the reset
+      for (int line = 0; line < 64 && host_queue.size() < 6; line++)
+        if (model.line_in_transit(first, line)) begin
+          write_line({model.logical_page(model.swaps[first].slow), line[5:0]}, random_line());
+          read_line({model.logical_page(model.swaps[first].fast), line[5:0]});
+        end
+      traffic_pct = 100;
+      wait_core(8);
+
+      access = new(2'd0, {model.logical_page(domain == 2 ? model.swaps[first].slow : model.swaps[first].fast), 6'd0});
+      access.must_own = domain == 0;
+      // the reset controller takes a command in the first cycle after its reset
+      if (domain != 0) begin
+        cmd_ready_pct[domain - 1] = 100;
+        cmd_stall_permille[domain - 1] = 0;
+      end
+      reset_domain(domain, 20, access);
+      `WAIT_UNTIL(last_taken_serial >= access.serial, 40, "the request offered in the first cycle after the reset")
+      wait_core(30);
+      traffic_pct = 40;
+      if (domain == 0)
+        set_enable(1);
+      if (domain != 0) begin
+        wait_report(first);
+        model.check(model.swaps[first].status == ABORTED, "remap",
+                    $sformatf("swap %0d live at the reset reported with status %0d", first, model.swaps[first].status));
+      end
+      drain();
+      check_controllers_quiet("after the reset");
+
+      // the lines of the aborted swap
+      checked = model.reads_checked;
+      scrub(model.logical_page(model.swaps[first].slow));
+      scrub(model.logical_page(model.swaps[first].fast));
+      drain();
+      $display("[%0.3f ns] swap %0d: status %0d lines %0d started %0d, %0d of its lines checked after the reset",
+               $realtime, first, model.swaps[first].status, model.swaps[first].lines, model.swaps[first].started,
+               model.reads_checked - checked);
+      checked_swap("after the reset in mid-traffic");
+    endtask
+
+    // (a) the running controller is owed the high beat of a write at the abort
+    task reset_owed_beat(int domain);
+      int running = domain == 1 ? 1 : 0;
+      string name = domain == 0 ? "the core reset" : "the abort";
+      int id;
+      bit [39:0] slow;
+      bit [39:0] fast;
+      ideal_controllers();
+      traffic_pct = 20;
+      focus_pct = 50;
+      pick_pair(slow, fast);
+      fill(model.logical_page(slow));
+      fill(model.logical_page(fast));
+      drain();
+      traffic_pct = 20;
+      wr_stop_after_low[running] = 1;
+      push_swap(slow, fast, id);
+      `WAIT_UNTIL(half_beat[running], 4000, "a controller holding the low beat of a write")
+      wait_core(5);
+      model.check(half_beat[running] && waiting_writes[running] > 0, running == 1 ? "st_wr" : "ft_wr",
+                  "no write command waiting for its high beat before the reset");
+      reset_domain(domain, 20);
+      wait_core(60);
+      wr_stop_after_low[running] = 0;
+      `WAIT_UNTIL(!half_beat[running] && waiting_writes[running] == 0 && orphan_lines[running] == 0, 400,
+                  {"the owed high beat after ", name})
+      if (domain == 0) begin
+        set_enable(1);
+      end else begin
+        wait_report(id);
+        model.check(model.swaps[id].status == ABORTED, "remap",
+                    $sformatf("swap %0d status %0d, expected ABORTED", id, model.swaps[id].status));
+      end
+      drain();
+      check_controllers_quiet({"after ", name, " with an owed beat"});
+      checked_swap({"after ", name, " with an owed beat"});
+    endtask
+
+    // (b) a held write to a committed line must go to the new location
+    task reset_held_write(int domain);
+      int reset_tier = domain - 1;
+      int other = 1 - reset_tier;
+      int id;
+      int checked;
+      bit [39:0] slow;
+      bit [39:0] fast;
+      bit [39:0] old_page;
+      host_request older;
+      host_request held_write;
+      ideal_controllers();
+      traffic_pct = 0;
+      // the reset tier returns nothing, so no line commits
+      pick_pair(slow, fast);
+      fill(model.logical_page(slow));
+      fill(model.logical_page(fast));
+      drain();
+      rd_line_limit[reset_tier] = rd_lines_returned[reset_tier];
+      push_swap(slow, fast, id);
+      old_page = model.logical_page(reset_tier == 1 ? slow : fast);
+      `WAIT_UNTIL(model.swaps[id].reads_taken[0] >= 8 && model.swaps[id].reads_taken[1] >= 8, 4000, "reads of 8 lines")
+      older = new(2'd0, {old_page, 6'd6});
+      queue_item(older);
+      held_write = new(2'd1, {old_page, 6'd2}, random_line());
+      held_write.must_partner = 1;
+      send_wait(held_write);
+      wait_core(20);
+      rd_line_limit[reset_tier] = rd_lines_returned[reset_tier] + 3;
+      `WAIT_UNTIL(model.line_written(id, 2), 4000, "line 2 to be written on both tiers")
+      wait_core(40);
+      model.check(model.outstanding_requests() == 2 && !held_write.offered, "test",
+                  "the write to the committed line was not held behind the older request");
+      reset_domain(domain, 20);
+      `WAIT_UNTIL(held_write.offered, 2000, "the held write to leave")
+      rd_line_limit[reset_tier] = -1;
+      wait_report(id);
+      model.check(model.swaps[id].status == ABORTED, "remap",
+                  $sformatf("swap %0d status %0d, expected ABORTED", id, model.swaps[id].status));
+      drain();
+      checked = model.reads_checked;
+      scrub(model.logical_page(other == 1 ? slow : fast));
+      drain();
+      checked = model.reads_checked - checked;
+      $display("[%0.3f ns] held write: swap %0d lines %0d started %0d, %0d lines of the kept page checked",
+               $realtime, id, model.swaps[id].lines, model.swaps[id].started, checked);
+      model.check(checked == model.swaps[id].lines + 64 - model.swaps[id].started, "test",
+                  "lines of the kept page below remap_lines or from remap_started on were left unchecked");
+      checked_swap("after the abort with a held write");
+    endtask
+
+    // (c) a core reset while a command FIFO holds commands
+    task reset_core_fifo();
+      int id;
+      bit [39:0] slow;
+      bit [39:0] fast;
+      ideal_controllers();
+      traffic_pct = 0;
+      pick_pair(slow, fast);
+      push_swap(slow, fast, id);
+      cmd_force_low[0] = 1;
+      for (int index = 0; index < 40; index++) begin
+        host_request item = new(2'($urandom_range(1)),
+                                {fast_pages[$urandom_range(fast_pages.size() - 1)], 6'($urandom_range(63))},
+                                random_line());
+        queue_item(item);
+      end
+      wait_core(200);
+      model.check(host_queue.size() > 0, "host_req", "host_req_ready stayed 1 with the fast-tier port stalled");
+      reset_domain(0, 20);
+      host_queue.delete();
+      drop_offer = 1;
+      wait_core(20);
+      cmd_force_low[0] = 0;
+      wait_core(200);
+      drain();
+      check_controllers_quiet("after the core reset with a full FIFO");
+      set_enable(1);
+      checked_swap("after the core reset with a full FIFO");
+    endtask
+
+    task test_reset(int domain);
+      set_enable(1);
+      reset_mid_traffic(domain);
+      if (domain == 0) begin
+        set_enable(1);
+        reset_owed_beat(0);
+        reset_core_fifo();
+      end else begin
+        reset_owed_beat(domain);
+        reset_held_write(domain);
+      end
+    endtask
+
+    task test_directed();
+      bit [39:0] slow;
+      bit [39:0] fast;
+      int id;
+      int second;
+      ideal_controllers();
+
+      // ENABLE, the ignored register and ignored bits
+      pick_pair(slow, fast);
+      push_swap(slow, fast, id);
+      wait_core(300);
+      model.check(model.swaps[id].reads_taken[0] + model.swaps[id].reads_taken[1] == 0, "ft_cmd",
+                  "a descriptor started while ENABLE was 0");
+      config_write(3, 46'h3FFF_FFFF_FFFF);
+      config_write(0, 46'h3FFF_FFFF_FFFE, 14'h3FFF);
+      wait_core(300);
+      model.check(model.swaps[id].reads_taken[0] + model.swaps[id].reads_taken[1] == 0, "ft_cmd",
+                  "a descriptor started after writes that leave ENABLE at 0");
+      config_write(0, 46'h2AAA_AAAA_AAAB, 14'h2AAA);
+      wait_report(id);
+      drain();
+      $display("[%0.3f ns] directed: ENABLE and ignored writes done", $realtime);
+
+      // DESC_SLOW keeps its value, bits above 39 are ignored, a busy page waits
+      pick_pair(slow, fast);
+      config_write(1, {6'h3F, slow});
+      config_write(2, {6'h3F, fast});
+      id = model.last_push_id;
+      fast = fast_pages[(fast == fast_pages[0]) ? 2 : 0];
+      config_write(2, {6'h15, fast});
+      second = model.last_push_id;
+      remap_force_low = 1;
+      `WAIT_UNTIL(remap_valid_seen, 4000, "the first update of the busy-page pair")
+      wait_core(200);
+      model.check(model.swaps[second].reads_taken[0] + model.swaps[second].reads_taken[1] == 0, "st_cmd",
+                  "a descriptor whose page is busy started before the busy entry's update was taken");
+      remap_force_low = 0;
+      wait_report(second);
+      model.check(model.swaps[second].first_read_ns[1] > model.swaps[id].report_ns, "st_cmd",
+                  "the busy-page descriptor read before the first update was taken");
+      drain();
+      $display("[%0.3f ns] directed: DESC_SLOW and busy page done", $realtime);
+
+      // rejected descriptors
+      begin
+        int bad [3];
+        pick_pair(slow, fast);
+        push_swap({1'b0, slow[38:0]}, fast, bad[0]);
+        push_swap(slow, {1'b1, fast[38:0]}, bad[1]);
+        push_swap(fast, slow, bad[2]);
+        push_swap(slow, fast, id);
+        wait_report(id);
+        drain();
+        for (int index = 0; index < 3; index++)
+          model.check(model.swaps[bad[index]].status == REJECTED, "remap",
+                      $sformatf("bad descriptor %0d reported with status %0d", bad[index], model.swaps[bad[index]].status));
+      end
+      $display("[%0.3f ns] directed: rejected descriptors done", $realtime);
+
+      // clearing ENABLE stops no live swap
+      pick_pair(slow, fast);
+      push_swap(slow, fast, id);
+      `WAIT_UNTIL(model.swaps[id].reads_taken[1] >= 10, 4000, "the swap to start")
+      set_enable(0);
+      pick_pair(slow, fast);
+      push_swap(slow, fast, second);
+      wait_report(id);
+      wait_core(400);
+      model.check(model.swaps[second].reads_taken[0] + model.swaps[second].reads_taken[1] == 0, "st_cmd",
+                  "a descriptor started after ENABLE was cleared");
+      set_enable(1);
+      wait_report(second);
+      drain();
+      $display("[%0.3f ns] directed: ENABLE cleared during a swap done", $realtime);
+
+      // reserved opcode during a swap
+      pick_pair(slow, fast);
+      push_swap(slow, fast, id);
+      `WAIT_UNTIL(model.swaps[id].reads_taken[1] >= 4, 4000, "the swap to start")
+      for (int index = 0; index < 24; index++) begin
+        bit [39:0] page = index % 2 == 1 ? model.logical_page(slow) : work_pages[$urandom_range(work_pages.size() - 1)];
+        host_request item = new(2'd3, {page, 6'($urandom_range(63))}, random_line());
+        queue_item(item);
+      end
+      wait_report(id);
+      drain();
+      scrub(model.logical_page(slow));
+      scrub(model.logical_page(fast));
+      drain();
+      $display("[%0.3f ns] directed: reserved opcode done", $realtime);
+
+      // host path with idle ports
+      for (int index = 0; index < 32; index++) begin
+        host_request item = new(2'($urandom_range(1)),
+                                {work_pages[$urandom_range(work_pages.size() - 1)], 6'($urandom_range(63))},
+                                random_line());
+        item.measure_path = 1;
+        send_wait(item);
+        wait_core(30);
+      end
+      drain();
+      $display("[%0.3f ns] directed: host path ft %0.3f ns, st %0.3f ns at most over %0d requests", $realtime,
+               model.max_path_ns[0], model.max_path_ns[1], model.path_samples);
+
+      // sixteen held requests, and a read behind a held write to the same line
+      begin
+        int taken;
+        rd_line_limit[1] = rd_lines_returned[1];
+        pick_pair(slow, fast);
+        push_swap(slow, fast, id);
+        // the engine's reads can fill a FIFO and hold host_req_ready low, so wait for all of them
+        `WAIT_UNTIL(model.swaps[id].reads_taken[0] == 64 && model.swaps[id].reads_taken[1] == 64, 4000,
+                    "reads of all lines")
+        wait_core(20);
+        taken = model.requests_taken;
+        for (int index = 0; index < 12; index++) begin
+          bit [39:0] page = model.logical_page(index % 2 == 1 ? slow : fast);
+          bit [5:0] line = 6'($urandom_range(11));
+          write_line({page, line}, random_line());
+          read_line({page, line});
+        end
+        wait_core(100);
+        taken = model.requests_taken - taken;
+        model.check(taken == 16, "host_req", $sformatf("%0d requests to lines in transit taken, expected 16", taken));
+        model.check(!host_ready_seen, "host_req", "host_req_ready is 1 with sixteen requests held");
+        rd_line_limit[1] = -1;
+        wait_report(id);
+        drain();
+        scrub(model.logical_page(slow));
+        scrub(model.logical_page(fast));
+        drain();
+      end
+      $display("[%0.3f ns] directed: full held-request queue done", $realtime);
+
+      // requests held on the last line while it commits, remap_ready high
+      begin
+        bit [39:0] page_slow;
+        bit [39:0] page_fast;
+        rd_line_limit[1] = rd_lines_returned[1] + 63;
+        pick_pair(slow, fast);
+        push_swap(slow, fast, id);
+        page_slow = model.logical_page(slow);
+        page_fast = model.logical_page(fast);
+        `WAIT_UNTIL(model.swaps[id].reads_taken[0] == 64 && model.swaps[id].reads_taken[1] == 64
+                    && model.line_written(id, 62), 6000, "lines 0 to 62 to be written")
+        for (int index = 0; index < 4; index++) begin
+          write_line({page_slow, 6'd63}, random_line());
+          read_line({page_fast, 6'd63});
+          write_line({page_fast, 6'd63}, random_line());
+          read_line({page_slow, 6'd63});
+        end
+        wait_core(20);
+        // committed line 62 of both pages carries traffic through the handshake
+        hot_lines.push_back({page_slow, 6'd62});
+        hot_lines.push_back({page_fast, 6'd62});
+        traffic_pct = 100;
+        rd_line_limit[1] = -1;
+        wait_report(id);
+        wait_core(100);
+        drain();
+        scrub(page_slow);
+        scrub(page_fast);
+        drain();
+      end
+      $display("[%0.3f ns] directed: requests held on the last line done", $realtime);
+
+      // a request every cycle to one committed line during the swap
+      begin
+        realtime start_ns;
+        int elapsed;
+        pick_pair(slow, fast);
+        push_swap(slow, fast, id);
+        `WAIT_UNTIL(model.line_written(id, 0), 4000, "line 0 to be written")
+        wait_core(20);
+        hot_lines.push_back({model.logical_page(slow), 6'd0});
+        traffic_pct = 100;
+        write_pct = 50;
+        start_ns = $realtime;
+        wait_report(id, STREAM_BOUND + 500);
+        elapsed = int'(($realtime - start_ns) / core_period);
+        model.check(model.swaps[id].reported && elapsed <= STREAM_BOUND, "remap",
+                    $sformatf("DONE update %0d core cycles after the stream to a committed line began, bound %0d",
+                              elapsed, STREAM_BOUND));
+        $display("[%0.3f ns] directed: stream to a committed line, update after %0d core cycles", $realtime, elapsed);
+        drain();
+      end
+
+      // a full descriptor queue drops a push and reports it at once
+      begin
+        int dropped;
+        set_enable(0);
+        config_write(1, {6'h0, 1'b0, slow[38:0]});
+        for (int index = 0; index < 128; index++)
+          config_write(2, {6'h0, fast_pages[index % fast_pages.size()] ^ 40'(index << 8)});
+        config_write(1, {6'h0, slow});
+        config_write(2, {6'h0, fast});
+        dropped = model.last_push_id;
+        `WAIT_UNTIL(model.swaps[dropped].reported, 20, "the DROPPED update")
+        model.check(model.swaps[dropped].status == DROPPED, "remap", "push into a full queue not reported DROPPED");
+        // with one DROPPED update waiting at the port, a second drop fills the drop register
+        remap_force_low = 1;
+        config_write(2, {6'h0, fast});
+        wait_core(5);
+        config_write(2, {6'h0, fast});
+        wait_core(5);
+        begin
+          int ready_cycles = 0;
+          realtime first_ns = 0.0;
+          repeat (100) begin
+            @(core_tick);
+            if (host_ready_seen && remap_valid_seen) begin
+              if (ready_cycles == 0)
+                first_ns = $realtime;
+              ready_cycles++;
+            end
+          end
+          model.check(ready_cycles == 0, "host_req",
+                      $sformatf("host_req_ready is 1 in %0d of 100 cycles (first at %0.3f ns) while a dropped push waits behind a DROPPED update on a full queue",
+                                ready_cycles, first_ns));
+        end
+        remap_force_low = 0;
+        wait_core(10);
+        model.check(model.swaps[model.last_push_id - 1].reported && model.swaps[model.last_push_id - 1].status == DROPPED,
+                    "remap", "second push into a full queue not reported DROPPED");
+        model.check(model.swaps[model.last_push_id].reported && model.swaps[model.last_push_id].status == DROPPED,
+                    "remap", "third push into a full queue not reported DROPPED");
+        set_enable(1);
+        drain();
+      end
+      $display("[%0.3f ns] directed: full descriptor queue done", $realtime);
+      check_controllers_quiet("after the directed run");
+    endtask
+
+    // ---------------------------------------------------------------
+
+    task run(string test_name);
+      make_pages(6);
+      reset_all();
+      case (test_name)
+        "workload": test_workload();
+        "random": test_random();
+        "backpressure": test_backpressure();
+        "reset_core": test_reset(0);
+        "reset_ft": test_reset(1);
+        "reset_st": test_reset(2);
+        "directed": test_directed();
+        default: model.fail("test", {"unknown test ", test_name});
+      endcase
+      drain();
+      model.final_checks();
+      if (test_name == "workload") begin
+        int cycles = model.swap_st_cycles();
+        model.check(cycles >= 0, "st_cmd", "no unloaded swap finished");
+        model.check(cycles <= 136, "st_wr", $sformatf("unloaded swap took %0d slow-tier cycles, limit 136", cycles));
+        $display("FIGURE swap_st_cycles %0d", cycles);
+      end
+    endtask
+
+  endclass
+
+endpackage
