@@ -81,6 +81,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_ft",

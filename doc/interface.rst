@@ -233,7 +233,7 @@ Host requests
 Routing
 -------
 
-Up to ``SWAP_ENTRIES`` swaps (24 in this build) are live at once. A live entry holds a slow page S, a fast page F and, for each of the 64 lines, whether the line is untouched, in transit or committed. Committed lines always form a prefix 0 to n-1 of the page.
+Up to ``SWAP_ENTRIES`` swaps (16 in this build) are live at once. A live entry holds a slow page S, a fast page F and, for each of the 64 lines, whether the line is untouched, in transit or committed. Committed lines always form a prefix 0 to n-1 of the page.
 
 A read or write to page P, line L is routed as follows.
 
@@ -262,7 +262,7 @@ A request that is not held reaches its tier's command FIFO four core cycles afte
 Held requests
 -------------
 
-Sixteen requests can be held. A held request keeps its entry and its line. Held requests are released in the order in which they were held: the oldest one is released once its line is no longer in transit, and is then routed by its entry as above (its line is then committed, so it goes to the new location, or after an abort as stated under `Resets`_). A request that is held behind an older one to the same line is released after it, and so reaches the tier after it.
+Sixteen requests can be held. A held request keeps its entry and its line. Held requests are released in the order in which they were held: the oldest one is released once its line is no longer in transit and both command FIFOs have room for it, and is then routed by its entry as above (its line is then committed, so it goes to the new location, or after an abort as stated under `Resets`_). A request that is held behind an older one to the same line is released after it, and so reaches the tier after it.
 
 A released request is visible to younger requests until it has passed the first pipeline stage. A younger request to the same line that is compared in that time is held too. Requests that are compared after it follow it in pipeline order and are not held.
 
@@ -274,7 +274,7 @@ Requests to one line address reach the tiers in the order in which they were tak
 Flow control
 ------------
 
-``host_req_ready`` is 0 while core is in reset, and in the cycles in which the block could not take any request without overflowing a command FIFO or the held-request queue (each request taken may go to either tier or be held), in a cycle in which a held request is released, while a drop report is waiting and the descriptor queue is full, and in at most one cycle of every four while a swap has commands waiting for that tier. It does not otherwise depend on the kind of request offered. A request that has been taken is never lost.
+``host_req_ready`` is 0 while core is in reset, and in the cycles in which the block could not take any request without overflowing a command FIFO or the held-request queue (each request taken may go to either tier or be held), in a cycle in which a held request is released, while a dropped push waits to be reported and the descriptor queue is full (see `Remap update`_), and, while a swap has a command waiting for a tier, from the cycle in which that command was refused a free slot until it is given one (under saturating host traffic, about four cycles at a time). It does not otherwise depend on the kind of request offered. A request that has been taken is never lost.
 
 Swaps
 =====
@@ -318,7 +318,7 @@ The engine sustains one line per direction every two tier cycles. An unloaded sw
 Remap update
 ============
 
-Every push gets exactly one remap update: DONE, REJECTED, ABORTED or DROPPED. Reports of different descriptors come in no fixed order. A DROPPED report carries the dropped descriptor's pages with ``remap_lines`` and ``remap_started`` at 0. While a DROPPED report waits for ``remap_ready`` and the queue is full, ``host_req_ready`` is 0, so that a second drop can't be lost.
+Every push gets exactly one remap update: DONE, REJECTED, ABORTED or DROPPED. Reports of different descriptors come in no fixed order. A DROPPED report carries the dropped descriptor's pages with ``remap_lines`` and ``remap_started`` at 0. A dropped push waits in a drop register until its report can be offered. While that register is occupied and the queue is full, ``host_req_ready`` is 0, so that a further drop can't be lost. For example, with ``remap_ready`` held at 0, a first drop is offered on the remap update at once, a second waits in the register, and the block then takes no request until the first report is taken or the queue has room.
 
 Resets
 ======

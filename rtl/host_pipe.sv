@@ -6,7 +6,7 @@
 // what host_req_ready has promised; C4 writes the FIFOs. A request that is not
 // held reaches its FIFO four cycles after its handshake.
 module host_pipe #(
-  parameter int SWAP_ENTRIES = 24,
+  parameter int SWAP_ENTRIES = 16,
   parameter int ENTRY_BITS   = $clog2(SWAP_ENTRIES),
   parameter int QUEUE_DEPTH  = 16
 ) (

@@ -5,7 +5,7 @@
 // and the changes made in the previous cycle (commit, engine read, abort) are
 // applied on top, so that C3 decides on the state of its own cycle.
 module match_table #(
-  parameter int SWAP_ENTRIES = 24,
+  parameter int SWAP_ENTRIES = 16,
   parameter int ENTRY_BITS   = $clog2(SWAP_ENTRIES)
 ) (
   input  logic                       clk,

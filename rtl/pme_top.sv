@@ -1,6 +1,6 @@
 // Killyleagh-PME page migration and remap engine
 module pme_top #(
-  parameter int SWAP_ENTRIES = 24
+  parameter int SWAP_ENTRIES = 16
 ) (
   // clocks and resets
   input  logic         core_clk,

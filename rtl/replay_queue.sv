@@ -3,7 +3,7 @@
 // the line's state in C3 and is cleared when the line commits or an abort
 // clears the entry's lines. The head may go back into C1 once that bit is 0.
 module replay_queue #(
-  parameter int SWAP_ENTRIES = 24,
+  parameter int SWAP_ENTRIES = 16,
   parameter int ENTRY_BITS   = $clog2(SWAP_ENTRIES),
   parameter int DEPTH        = 16
 ) (

@@ -5,7 +5,7 @@
 // entry after its handshake. Every reset runs the four-phase abort handshake
 // with both tier ports, with a new command epoch.
 module swap_sched #(
-  parameter int SWAP_ENTRIES = 24,
+  parameter int SWAP_ENTRIES = 16,
   parameter int ENTRY_BITS   = $clog2(SWAP_ENTRIES)
 ) (
   input  logic                      clk,

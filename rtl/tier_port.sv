@@ -233,20 +233,18 @@ module tier_port #(
   assign pop = rst_n && (grant_fifo || job_push || drop_wants);
 
   // Our own reset keeps a host command that the controller has not taken,
-  // since the FIFO no longer holds it. A core reset drops host commands and
-  // keeps engine commands, whose bookkeeping lives here.
+  // since the FIFO no longer holds it. A core reset leaves an offered command
+  // up until the controller takes it, because that controller is still running.
   always_comb begin
     if (!rst_n)
       cmd_full_next = cmd_kept && cmd_host && tier_core_rst_n;
-    else if (!tier_core_rst_n)
-      cmd_full_next = (cmd_kept && !cmd_host) || grant_write;
     else
       cmd_full_next = cmd_kept || load;
   end
 
   always_ff @(posedge clk) begin
     cmd_full <= cmd_full_next;
-    cmd_valid_held <= cmd_full_next && rst_n && tier_core_rst_n;
+    cmd_valid_held <= cmd_full_next && rst_n;
   end
 
   // our reset takes the offer down at once
@@ -446,7 +444,7 @@ module tier_port #(
   assign offer_next = beat_full_next && offer_distance != 7'd0 && offer_distance <= 7'(WRITES_AHEAD);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !tier_core_rst_n)
+    if (!rst_n)
       wr_valid_held <= 1'b0;
     else
       wr_valid_held <= offer_next && state != STATE_CLEAR;
