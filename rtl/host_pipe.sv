@@ -332,11 +332,13 @@ module host_pipe #(
     return valid && opcode == OPCODE_CONFIG && index == DESC_PUSH;
   endfunction
 
+  // The request in C3 is counted as held and as going to either tier, whatever it decides, so that
+  // the C3 decision and the engine grant stay off the path into the ready register.
   assign pipe_next   = 3'(held_pop || (accept && !host_req_opcode[1])) + 3'(c1_access) + 3'(c2_access);
-  assign fast_needed = 6'(fast_push) + 6'(pipe_next) + 6'd1 + 6'(host_fast || fast_command_grant);
-  assign slow_needed = 6'(slow_push) + 6'(pipe_next) + 6'd1 + 6'(host_slow || slow_command_grant);
+  assign fast_needed = 6'(fast_push) + 6'(pipe_next) + 6'd1 + 6'(c3_access || fast_command_valid);
+  assign slow_needed = 6'(slow_push) + 6'(pipe_next) + 6'd1 + 6'(c3_access || slow_command_valid);
   assign fifo_room   = {1'b0, fast_free_slots} >= fast_needed && {1'b0, slow_free_slots} >= slow_needed;
-  assign held_next   = 6'(held_count) + 6'(held) - 6'(held_pop) + 6'(pipe_next) + 6'd1;
+  assign held_next   = 6'(held_count) + 6'(c3_access) - 6'(held_pop) + 6'(pipe_next) + 6'd1;
   assign held_room   = held_next <= 6'(QUEUE_DEPTH);
   assign release_head = held_release_next && fifo_room;
 
