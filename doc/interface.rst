@@ -274,7 +274,7 @@ Requests to one line address reach the tiers in the order in which they were tak
 Flow control
 ------------
 
-``host_req_ready`` is 0 while core is in reset, and in the cycles in which the block could not take any request without overflowing a command FIFO or the held-request queue (each request taken may go to either tier or be held), in a cycle in which a held request is released, while a dropped push waits to be reported and the descriptor queue is full (see `Remap update`_), and, while a swap has a command waiting for a tier, from the cycle in which that command was refused a free slot until it is given one (under saturating host traffic, about four cycles at a time). It does not otherwise depend on the kind of request offered. A request that has been taken is never lost.
+``host_req_ready`` is 0 while core is in reset, and in the cycles in which the block could not take any request without overflowing a command FIFO or the held-request queue (each request taken may go to either tier or be held), in a cycle in which a held request is released, while a dropped push waits to be reported and the descriptor queue is full (see `Remap update`_), and, while a swap has a command waiting for a tier, from the cycle after that command was refused a free slot until it is given one (under saturating host traffic, about five cycles at a time). It does not otherwise depend on the kind of request offered. A request that has been taken is never lost.
 
 Swaps
 =====

@@ -237,7 +237,7 @@ module host_pipe #(
   assign slow_command_grant = slow_command_valid && !host_slow && slow_room;
 
   // A sequencer refused while its FIFO had a free slot holds host_req_ready
-  // low until it gets one.
+  // low from the next cycle until it gets one.
   logic fast_starved_next;
   logic slow_starved_next;
 
@@ -350,8 +350,9 @@ module host_pipe #(
                  + 4'(is_push(accept, host_req_opcode, host_req_tag[1:0]));
   assign push_ok = {5'd0, pushes} + 9'd1 <= push_room;
 
+  // The starve flags act from their register, a cycle after the refusal, to keep the grant off this path.
   assign ready_next = pointer_rst_n && fifo_room && held_room && !release_head && push_ok
-                   && !fast_starved_next && !slow_starved_next;
+                   && !fast_starved && !slow_starved;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
