@@ -26,8 +26,8 @@ The plan was reviewed before design work, and again later from the requirements 
    * - 3
      - Host traffic of one fast request per core cycle exceeds what the fast tier drains, every freed slot is promised to the host, and the swap never progresses.
      - high
-     - While a sequencer has work it gets at least one command slot in four on its tier, by holding ``host_req_ready`` low for a cycle.
-     - ``test=random`` with saturating traffic to one tier during a swap, with a bound on its completion
+     - A sequencer refused a slot holds ``host_req_ready`` low from the next cycle until it gets one. The pipeline model shows that, with the hold acting in the cycle of the refusal, the sequencer misses at most four slots in a row (one in five, not the plan's one in four); acting from the register, for timing, can add one more.
+     - pipeline model (slot bound); ``test=random`` with saturating traffic to one tier during a swap, with a bound on its completion
    * - 4
      - With slow reads late, the slow write of a line of the second of two back-to-back swaps enters the slow FIFO before the slow read of the same line, so the read returns the cold data and the hot line is lost.
      - high
@@ -91,8 +91,8 @@ The plan was reviewed before design work, and again later from the requirements 
    * - 16
      - One request every few cycles to a committed line keeps a held request in flight, so the DONE update never rises.
      - medium
-     - A released request is visible only while in C1 (row 5). The remaining exposure is stated in the plan.
-     - pipeline model (stream variant); ``test=directed``
+     - A released request is visible only while in C1 (row 5). The pipeline model then bounds the delay of the update at 18 cycles after the last commit with queues of 16; the bench measured 176 core cycles from the start of a stream to the update.
+     - pipeline model (stream variants); ``test=directed``
    * - 17
      - Hold repair on the 584 functional inputs, with a minimum input delay of 0 ns counted from the clock pin, would take about 7 % of the cell area.
      - low
