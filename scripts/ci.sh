@@ -34,7 +34,7 @@ signoff_step() {
 }
 
 mkdir -p build/signoff
-step "function (lock, design, bench, mutants)" signoff_step build/signoff/ci-function --only lock,design,bench,mutants
+step "function (lock, design, bench, coverage, mutants)" signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants
 step "flow to global placement with its checks" make --no-print-directory flow-ci
 step "flow checks fail on bad inputs" make --no-print-directory flow-ci-cases
 step "floorplan and scan targets" make --no-print-directory check-floorplan

@@ -28,3 +28,11 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# In functional mode the scan ports carry no traffic; the SDC times them as core-clock ports with the
+# host budgets (constraints/scan_ports_func.sdc), so that no endpoint is left unconstrained.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
