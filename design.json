@@ -86,7 +86,9 @@
       "+test=reset_core",
       "+test=reset_ft",
       "+test=reset_st",
-      "+test=directed"
+      "+test=directed",
+      "+test=entries +seed=1",
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",

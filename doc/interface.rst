@@ -323,7 +323,7 @@ Every push gets exactly one remap update: DONE, REJECTED, ABORTED or DROPPED. Re
 Resets
 ======
 
-Each reset asserted alone, in the middle of traffic, has the outcome below. Every reset aborts every live swap. Swaps that were in the queue and had not started are not affected by a tier reset.
+Each reset asserted alone, in the middle of traffic, has the outcome below. Every reset aborts every live swap that has not committed all 64 lines. A swap whose lines are all committed is reported DONE, even if its update has not been taken when the reset comes (a tier reset) and still waits for its held requests. Swaps that were in the queue and had not started are not affected by a tier reset.
 
 .. list-table::
    :header-rows: 1

@@ -8,12 +8,18 @@ package bench_state_pkg;
   event core_tick;
   event ft_tick;
   event st_tick;
+  event scan_fall;
 
   // reset pins, 1 while asserted
   event reset_change;
   bit core_reset_pin;
   bit ft_reset_pin;
   bit st_reset_pin;
+
+  // scan capture: functional clocks stopped, then scan_mode raised by scan_change
+  bit   clocks_stopped;
+  bit   scan_mode_pin;
+  event scan_change;
 
   // host requests waiting to be offered
   host_request host_queue [$];
@@ -29,6 +35,8 @@ package bench_state_pkg;
   int write_pct;
   int focus_pct;
   int valid_gap_pct;
+  int front_pct;
+  int live_pct;
   bit [45:0] hot_lines [$];
 
   // working set of pages
@@ -49,6 +57,8 @@ package bench_state_pkg;
   bit remap_valid_seen;
 
   function automatic void host_defaults();
+    clocks_stopped = 0;
+    scan_mode_pin = 0;
     core_reset_pin = 1;
     ft_reset_pin = 1;
     st_reset_pin = 1;
@@ -62,6 +72,8 @@ package bench_state_pkg;
     write_pct = 50;
     focus_pct = 50;
     valid_gap_pct = 0;
+    front_pct = 0;
+    live_pct = 0;
     remap_ready_pct = 100;
     remap_stall_permille = 0;
     remap_stall_min = 1;

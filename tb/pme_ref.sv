@@ -10,6 +10,10 @@ package pme_ref_pkg;
   localparam int ABORTED = 2;
   localparam int DROPPED = 3;
 
+  // lines of remap_started that an ABORTED update may count beyond the reads
+  // of its swap seen at either port: reads dropped inside the block at the abort
+  localparam int STARTED_SLACK = 20;
+
   class pme_ref;
     int errors;
     int checks;
@@ -26,6 +30,9 @@ package pme_ref_pkg;
     int report_count [4];
     real max_path_ns [2];
     int path_samples;
+    real max_ahead_ns [2];
+    int ahead_samples;
+    int ahead_skipped;
 
     // core state as the user sees it
     int generation;
@@ -68,6 +75,8 @@ package pme_ref_pkg;
       engine_reads = 0;
       engine_writes = 0;
       path_samples = 0;
+      ahead_samples = 0;
+      ahead_skipped = 0;
       generation = 0;
       enable = 0;
       desc_slow = 0;
@@ -77,6 +86,7 @@ package pme_ref_pkg;
         report_count[index] = 0;
       for (int tier = 0; tier < 2; tier++) begin
         max_path_ns[tier] = 0.0;
+        max_ahead_ns[tier] = 0.0;
         tier_resets[tier] = 0;
       end
       last_read_swap[0] = -1;
@@ -268,6 +278,12 @@ package pme_ref_pkg;
           request.partners.push_back(record.fast);
         if (record.fast == page)
           request.partners.push_back(record.slow);
+        // a line counts as untouched only three lines ahead of both read fronts seen at the ports
+        if (request.not_held && (record.slow == page || record.fast == page)
+            && (record.reads_taken[0] + 3 > logical[5:0] || record.reads_taken[1] + 3 > logical[5:0])) begin
+          request.not_held = 0;
+          ahead_skipped++;
+        end
       end
       requests[request.tag] = request;
     endfunction
@@ -317,7 +333,7 @@ package pme_ref_pkg;
       if (request.must_partner && !partner)
         fail(port, $sformatf("tag %h to page %h, expected the new location", tag, page));
       if (request.must_own && !own)
-        fail(port, $sformatf("tag %h to page %h, expected its own page %h (no entry live)", tag, page,
+        fail(port, $sformatf("tag %h to page %h, expected its own page %h", tag, page,
                              request.address[45:6]));
       if (last_seq.exists({tier[0], request.address}) && last_seq[{tier[0], request.address}] > request.seq)
         fail(port, $sformatf("tag %h (request %0d to %h) left after a younger request %0d to the same line",
@@ -332,6 +348,17 @@ package pme_ref_pkg;
           max_path_ns[tier] = latency;
         if (latency > bound + 0.01)
           fail(port, $sformatf("tag %h offered %0.3f ns after its handshake, bound %0.3f ns", tag, latency, bound));
+      end
+      // engine commands may be ahead of it in the FIFO: five more tier cycles
+      if (request.not_held) begin
+        real latency = offer_ns - request.taken_ns;
+        real bound = 5.0 * core_period + 10.0 * tier_period[tier];
+        ahead_samples++;
+        if (latency > max_ahead_ns[tier])
+          max_ahead_ns[tier] = latency;
+        if (latency > bound + 0.01)
+          fail(port, $sformatf("tag %h to an untouched line offered %0.3f ns after its handshake, bound %0.3f ns",
+                               tag, latency, bound));
       end
       request.offered = 1;
       request.offer_tier = tier;
@@ -463,6 +490,12 @@ package pme_ref_pkg;
       swaps[id].first_st_return_ns = $realtime;
     endfunction
 
+    // both beats of an engine read returned
+    function void engine_line_returned(int tier, int id);
+      if (id >= 0)
+        swaps[id].returns_done[tier]++;
+    endfunction
+
     function void engine_write_execute(int tier, int id, int line, line_t data, realtime beat_ns);
       string port = tier == 1 ? "st_wr" : "ft_wr";
       swap_record record;
@@ -534,6 +567,9 @@ package pme_ref_pkg;
           check(record.pages_ok, port, {what, ": descriptor pages are not slow and fast"});
           check(record.reset_seen, port, {what, ": no tier reset while it was pending"});
           check(lines <= started && started <= 64, port, {what, ": needs lines <= started <= 64"});
+          check(started <= record.reads_taken[0] + STARTED_SLACK || started <= record.reads_taken[1] + STARTED_SLACK,
+                port, $sformatf("%s: started is more than %0d above the reads seen, %0d on ft_cmd and %0d on st_cmd",
+                                what, STARTED_SLACK, record.reads_taken[0], record.reads_taken[1]));
           for (int tier = 0; tier < 2; tier++) begin
             check(record.reads_taken[tier] <= started, port,
                   $sformatf("%s: %0d engine reads left on %s", what, record.reads_taken[tier], tier_port(tier)));
@@ -740,6 +776,29 @@ package pme_ref_pkg;
           return line;
         end
       return -1;
+    endfunction
+
+    // the oldest swap with reads and lines not yet written on both tiers, -1 if none
+    function int front_swap();
+      foreach (swaps[i])
+        if (!swaps[i].reported && swaps[i].pages_ok && swaps[i].generation == generation
+            && swaps[i].reads_taken[0] + swaps[i].reads_taken[1] > 0
+            && (swaps[i].writes_done[0] < 64 || swaps[i].writes_done[1] < 64))
+          return i;
+      return -1;
+    endfunction
+
+    // lines written on both tiers
+    function int written_lines(int id);
+      return swaps[id].writes_done[0] < swaps[id].writes_done[1] ? swaps[id].writes_done[0] : swaps[id].writes_done[1];
+    endfunction
+
+    // descriptors of this generation with valid pages and no update yet, oldest first
+    function void waiting_ids(ref int ids [$]);
+      ids.delete();
+      foreach (swaps[i])
+        if (!swaps[i].reported && swaps[i].pages_ok && swaps[i].generation == generation)
+          ids.push_back(i);
     endfunction
 
     function bit page_busy(bit [39:0] page);

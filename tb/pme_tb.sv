@@ -11,10 +11,18 @@ module pme_tb;
   // ---------------------------------------------------------------
   // clocks and resets
 
+  // The oscillators drive the design's clock pins. The bench's own logic runs
+  // on the domain clocks, which follow scan_clk while scan_mode is 1, as the
+  // design's clocks do. They are set in the same step as the pins, so that
+  // the bench samples ahead of the design's clock muxes.
+  logic core_osc = 0;
+  logic ft_osc = 0;
+  logic st_osc = 0;
+  logic scan_clk = 0;
+  logic scan_mode = 0;
   logic core_clk = 0;
   logic ft_clk = 0;
   logic st_clk = 0;
-  logic scan_clk = 0;
   logic core_rst_n = 0;
   logic ft_rst_n = 0;
   logic st_rst_n = 0;
@@ -26,28 +34,61 @@ module pme_tb;
     st_rst_n = !st_reset_pin;
   end
 
+  // raised only while every clock is low
+  always @(scan_change)
+    scan_mode = scan_mode_pin;
+
+  // a stopped oscillator stays low
   initial begin
     real period;
+    real half;
     if (!$value$plusargs("period_ns=%f", period))
       period = 1.0;
     core_period = period;
     tier_period[0] = 1.25;
     tier_period[1] = 1.5;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    half = period / 2.0;
+    forever begin
+      #(half);
+      core_osc = !clocks_stopped && !core_osc;
+      if (!scan_mode)
+        core_clk = core_osc;
+    end
   end
 
   // tier clocks start with offsets so that no edges meet
   initial begin
     #0.31;
-    forever #0.625 ft_clk = ~ft_clk;
+    forever begin
+      #0.625;
+      ft_osc = !clocks_stopped && !ft_osc;
+      if (!scan_mode)
+        ft_clk = ft_osc;
+    end
   end
 
   initial begin
     #0.73;
-    forever #0.75 st_clk = ~st_clk;
+    forever begin
+      #0.75;
+      st_osc = !clocks_stopped && !st_osc;
+      if (!scan_mode)
+        st_clk = st_osc;
+    end
   end
 
-  initial forever #5.0 scan_clk = ~scan_clk;
+  initial forever begin
+    #5.0;
+    scan_clk = ~scan_clk;
+    if (scan_mode) begin
+      core_clk = scan_clk;
+      ft_clk = scan_clk;
+      st_clk = scan_clk;
+    end
+  end
+
+  always @(negedge scan_clk)
+    -> scan_fall;
 
   // ---------------------------------------------------------------
   // design
@@ -86,15 +127,14 @@ module pme_tb;
   logic         st_wr_valid;
   logic         st_wr_ready;
   logic [255:0] st_wr_data;
-  logic         scan_mode = 0;
   logic         scan_en = 0;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
   pme_top dut (
-    .core_clk        (core_clk),
-    .ft_clk          (ft_clk),
-    .st_clk          (st_clk),
+    .core_clk        (core_osc),
+    .ft_clk          (ft_osc),
+    .st_clk          (st_osc),
     .scan_clk        (scan_clk),
     .core_rst_n      (core_rst_n),
     .ft_rst_n        (ft_rst_n),
@@ -206,6 +246,22 @@ module pme_tb;
       bit [45:0] hot = hot_lines[$urandom_range(hot_lines.size() - 1)];
       page = hot[45:6];
       line = hot[5:0];
+    end else if (pick < front_pct && model.front_swap() >= 0) begin
+      // the commit front of the swap being written, and the lines it has committed
+      int id = model.front_swap();
+      int front = model.written_lines(id);
+      page = model.logical_page($urandom_range(1) == 1 ? model.swaps[id].slow : model.swaps[id].fast);
+      case ($urandom_range(3))
+        0, 1: line = front - 1 + $urandom_range(1);
+        2: line = front - 3 + $urandom_range(5);
+        default: line = $urandom_range(front + 2);
+      endcase
+      if (line < 0)
+        line = 0;
+      if (line > 63)
+        line = 63;
+    end else if (focus.size() > 0 && pick < front_pct + live_pct) begin
+      page = focus[$urandom_range(focus.size() - 1)];
     end else if (focus.size() > 0 && pick < focus_pct) begin
       int progress = model.progress_line();
       page = focus[$urandom_range(focus.size() - 1)];

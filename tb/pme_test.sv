@@ -840,6 +840,295 @@ package pme_test_pkg;
     endtask
 
     // ---------------------------------------------------------------
+    // many live swaps
+
+    // push until count descriptors wait for their update
+    task fill_queue(int count);
+      while (model.outstanding_descriptors() < count) begin
+        bit [39:0] slow;
+        bit [39:0] fast;
+        int id;
+        pick_pair(slow, fast);
+        push_swap(slow, fast, id);
+      end
+    endtask
+
+    task wait_written_still(int id);
+      int last = -1;
+      int still = 0;
+      int waited = 0;
+      while (still < 200 && waited < 6000) begin
+        @(core_tick);
+        waited++;
+        if (model.written_lines(id) == last) begin
+          still++;
+        end else begin
+          last = model.written_lines(id);
+          still = 0;
+        end
+      end
+      model.check(still >= 200, "test", $sformatf("lines written of swap %0d still moving", id));
+    endtask
+
+    // Traffic goes to the two far pages alone from the time the swap three
+    // ahead of the front one is written: a request held on a line that stays
+    // in transit would hold back the release of every request held after it,
+    // and so the update of the swap ahead.
+    task quiet_before(int front);
+      `WAIT_UNTIL(model.written_lines(front - 3) == 64, 40000,
+                  $sformatf("swap %0d to be written", front - 3))
+      hot_lines.delete();
+      foreach (far_pages[i])
+        for (int index = 0; index < 8; index++)
+          hot_lines.push_back({model.logical_page(far_pages[i]), 6'($urandom_range(63))});
+    endtask
+
+    // Stop the slow tier's read returns at line 20 of the front swap, so that
+    // its commits stop, then return one line at a time until an odd number of
+    // lines is committed.
+    task stop_front(int id, output int lines);
+      `WAIT_UNTIL(model.swaps[id].returns_done[1] >= 20, 40000,
+                  $sformatf("swap %0d to have 20 lines returned on st", id))
+      rd_line_limit[1] = rd_lines_returned[1];
+      wait_written_still(id);
+      lines = model.written_lines(id);
+      for (int step = 0; step < 4 && lines % 2 == 0; step++) begin
+        rd_line_limit[1]++;
+        wait_written_still(id);
+        lines = model.written_lines(id);
+      end
+    endtask
+
+    // Reset a tier with every entry live and the front swap stopped at a known
+    // commit count, probe the routing of the aborted swaps while their updates
+    // wait, and check the updates.
+    task reset_entries(int domain, int front, int lines, ref int queued [$]);
+      int waiting [$];
+      int live [$];
+      host_request probes [$];
+      bit [39:0] pages [2];
+      $display("[%0.3f ns] entries: swap %0d stopped with %0d lines committed", $realtime, front, lines);
+      `WAIT_UNTIL(!remap_valid_seen, 2000, "the remap update to be idle")
+      wait_core(50);
+      model.waiting_ids(waiting);
+      model.check(waiting.size() > 16 && waiting[0] == front, "test",
+                  $sformatf("%0d descriptors waiting, oldest %0d, expected more than 16 from swap %0d",
+                            waiting.size(), waiting.size() > 0 ? waiting[0] : -1, front));
+      queued.delete();
+      foreach (waiting[i])
+        if (i < 16)
+          live.push_back(waiting[i]);
+        else
+          queued.push_back(waiting[i]);
+      traffic_pct = 0;
+      remap_force_low = 1;
+      // the slow tier's withheld returns arrive while its port runs the abort
+      if (domain == 1)
+        rd_line_limit[1] = -1;
+      reset_domain(domain, 20);
+      rd_line_limit[1] = -1;
+      `WAIT_UNTIL(remap_valid_seen, 4000, "the first ABORTED update")
+
+      // committed lines go to the new location, all others to the old one
+      pages[0] = model.logical_page(model.swaps[front].slow);
+      pages[1] = model.logical_page(model.swaps[front].fast);
+      for (int line = lines - 3; line <= lines + 3; line++) begin
+        if (line < 0 || line > 63)
+          continue;
+        for (int side = 0; side < 2; side++)
+          for (int write = 0; write < 2; write++) begin
+            host_request item = new(2'(write), {pages[side], line[5:0]}, random_line());
+            item.must_partner = line < lines;
+            item.must_own = line >= lines;
+            probes.push_back(item);
+            queue_item(item);
+          end
+      end
+      foreach (live[i])
+        if (live[i] != front) begin
+          host_request item = new(2'd0, {model.logical_page(model.swaps[live[i]].fast), 6'($urandom_range(3))});
+          item.must_own = 1;
+          probes.push_back(item);
+          queue_item(item);
+        end
+      `WAIT_UNTIL(host_queue.size() == 0 && !offering, 4000, "the probes to be taken")
+      foreach (probes[i])
+        `WAIT_UNTIL(probes[i].offered, 2000, "a probe to reach its tier")
+      remap_force_low = 0;
+
+      // every live swap is aborted, the front one with its committed lines
+      foreach (live[i]) begin
+        swap_record record = model.swaps[live[i]];
+        wait_report(live[i]);
+        model.check(record.status == ABORTED, "remap",
+                    $sformatf("swap %0d, live at the reset, reported with status %0d", live[i], record.status));
+        model.check(record.lines == (live[i] == front ? lines : 0), "remap",
+                    $sformatf("swap %0d reported with %0d lines committed, expected %0d", live[i], record.lines,
+                              live[i] == front ? lines : 0));
+      end
+      $display("[%0.3f ns] entries: %0d live swaps aborted, %0d queued", $realtime, live.size(), queued.size());
+    endtask
+
+    // With the slow tier's writes crawling, slow reads run a swap ahead of fast
+    // reads and take one line at a time once the first swaps have filled the
+    // staging buffers. A read to the line three ahead of a swap's slow read
+    // front is then to an untouched line, and must not be held.
+    task probe_ahead(int first, int last);
+      int probed [int];
+      int waited = 0;
+      while (model.swaps[last].reads_taken[1] < 64 && waited < 200000) begin
+        int id = -1;
+        @(core_tick);
+        waited++;
+        for (int index = first; index <= last && id < 0; index++)
+          if (model.swaps[index].reads_taken[1] < 64)
+            id = index;
+        if (id >= 0 && host_queue.size() == 0 && !offering && host_ready_seen) begin
+          int line = model.swaps[id].reads_taken[1] + 3;
+          if (line <= 63 && (!probed.exists(id) || probed[id] < line)) begin
+            host_request item = new(2'd0, {model.logical_page(line % 2 == 1 ? model.swaps[id].slow : model.swaps[id].fast),
+                                           line[5:0]});
+            item.not_held = 1;
+            probed[id] = line;
+            queue_item(item);
+          end
+        end
+      end
+      model.check(model.swaps[last].reads_taken[1] == 64, "test", "the slow reads did not reach the last probed swap");
+      $display("[%0.3f ns] entries: %0d reads ahead of the slow read front (%0d left unmeasured), at most %0.3f ns on ft and %0.3f ns on st",
+               $realtime, model.ahead_samples, model.ahead_skipped, model.max_ahead_ns[0], model.max_ahead_ns[1]);
+    endtask
+
+    task test_entries();
+      int queued [$];
+      int done [$];
+      int front;
+      int lines;
+      make_pages(80);
+
+      // slow reads a swap ahead, lines ahead of them probed
+      wr_ready_pct[1] = 10;
+      rd_latency_max[0] = 4;
+      rd_latency_max[1] = 4;
+      fill_queue(30);
+      set_enable(1);
+      probe_ahead(model.last_push_id - 29 + 2, model.last_push_id - 29 + 7);
+
+      for (int tier = 0; tier < 2; tier++) begin
+        cmd_ready_pct[tier] = 85;
+        wr_ready_pct[tier] = 85;
+        rd_latency_min[tier] = 1;
+        rd_latency_max[tier] = 12;
+        rd_gap_pct[tier] = 10;
+      end
+      write_pct = 40;
+      front_pct = 40;
+      live_pct = 30;
+
+      // sixteen swaps start at once in entries 0 to 15, later ones as entries free
+      traffic_pct = 100;
+      front = model.last_push_id - 29 + 10;
+      quiet_before(front);
+      stop_front(front, lines);
+      reset_entries(1, front, lines, queued);
+
+      // the next sixteen start in entries 0 to 15 again; stop the nineteenth
+      hot_lines.delete();
+      traffic_pct = 100;
+      fill_queue(45);
+      front = queued[0] + 18;
+      foreach (queued[i])
+        if (queued[i] < front)
+          done.push_back(queued[i]);
+      quiet_before(front);
+      stop_front(front, lines);
+      reset_entries(2, front, lines, queued);
+
+      // remap_ready stalls keep done swaps waiting, so entries free out of order
+      remap_ready_pct = 60;
+      remap_stall_permille = 20;
+      remap_stall_min = 20;
+      remap_stall_max = 200;
+      hot_lines.delete();
+      traffic_pct = 100;
+      fill_queue(40);
+      `WAIT_UNTIL(model.outstanding_descriptors() < 8, 60000, "the queue to run down")
+      foreach (queued[i])
+        done.push_back(queued[i]);
+      drain(60000);
+      foreach (done[i])
+        model.check(model.swaps[done[i]].status == DONE, "remap",
+                    $sformatf("swap %0d, not live at a reset, reported with status %0d", done[i],
+                              model.swaps[done[i]].status));
+      ideal_controllers();
+      for (int index = 0; index < 12; index++)
+        scrub(work_pages[$urandom_range(work_pages.size() - 1)]);
+      drain();
+
+      // A core reset with the slow tier's returns withheld. They arrive while
+      // the slow port drains and clears after the reset, and must all be
+      // discarded, so that the next swap's data lines up.
+      fill_queue(4);
+      front = model.last_push_id - 3;
+      `WAIT_UNTIL(model.swaps[front].reads_taken[1] >= 8, 4000, "the slow reads of the first swap")
+      rd_line_limit[1] = rd_lines_returned[1];
+      wait_core(100);
+      reset_domain(0, 20);
+      rd_line_limit[1] = -1;
+      host_queue.delete();
+      drop_offer = 1;
+      wait_core(200);
+      drain();
+      check_controllers_quiet("after the core reset with returns owed");
+      set_enable(1);
+      checked_swap("after the core reset with returns owed");
+    endtask
+
+    // ---------------------------------------------------------------
+    // scan capture: scan_clk clocks all three domains, scan_en at 0
+
+    task enter_scan();
+      clocks_stopped = 1;
+      #(20.0);
+      @(scan_fall);
+      #(1.0);
+      core_period = 10.0;
+      tier_period[0] = 10.0;
+      tier_period[1] = 10.0;
+      scan_mode_pin = 1;
+      -> scan_change;
+      $display("[%0.3f ns] functional clocks stopped, scan_mode 1", $realtime);
+    endtask
+
+    task test_scan();
+      ideal_controllers();
+      set_enable(1);
+      traffic_pct = 40;
+      write_pct = 50;
+      focus_pct = 50;
+      checked_swap("before scan mode");
+      enter_scan();
+
+      // host path on scan_clk
+      for (int index = 0; index < 16; index++) begin
+        host_request item = new(2'($urandom_range(1)),
+                                {work_pages[$urandom_range(work_pages.size() - 1)], 6'($urandom_range(63))},
+                                random_line());
+        item.measure_path = 1;
+        send_wait(item);
+        wait_core(12);
+      end
+      drain();
+      $display("[%0.3f ns] scan: host path ft %0.3f ns, st %0.3f ns at most", $realtime, model.max_path_ns[0],
+               model.max_path_ns[1]);
+
+      // a swap under traffic, then its pages read back
+      traffic_pct = 40;
+      checked_swap("in scan capture");
+      check_controllers_quiet("in scan capture");
+    endtask
+
+    // ---------------------------------------------------------------
 
     task run(string test_name);
       make_pages(6);
@@ -852,6 +1141,8 @@ package pme_test_pkg;
         "reset_ft": test_reset(1);
         "reset_st": test_reset(2);
         "directed": test_directed();
+        "entries": test_entries();
+        "scan": test_scan();
         default: model.fail("test", {"unknown test ", test_name});
       endcase
       drain();

@@ -23,6 +23,7 @@ package swap_record_pkg;
     int        reads_taken  [2];
     int        writes_taken [2];
     int        writes_done  [2];
+    int        returns_done [2];
     line_t     read_data    [2][64];
     bit        read_done    [2][64];
     realtime   first_read_ns [2];
@@ -64,6 +65,7 @@ package swap_record_pkg;
         reads_taken[tier] = 0;
         writes_taken[tier] = 0;
         writes_done[tier] = 0;
+        returns_done[tier] = 0;
         first_read_ns[tier] = 0.0;
         snap_logical[tier] = 0;
         for (int line = 0; line < 64; line++) begin

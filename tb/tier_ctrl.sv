@@ -266,6 +266,7 @@ module tier_ctrl #(
       model.engine_return(TIER, returns[0].swap_id);
       return_high = 1;
     end else begin
+      model.engine_line_returned(TIER, returns[0].swap_id);
       void'(returns.pop_front());
       return_high = 0;
       rd_lines_returned[TIER]++;
