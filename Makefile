@@ -23,3 +23,11 @@ ci:
 
 clean:
 	rm -rf build/pme_top build/signoff
+
+# four-state simulation: no control output unknown after each reset, and its bad input
+.PHONY: xprop xprop-case
+xprop:
+	bash tools/xprop.sh rtl build/xprop
+
+xprop-case:
+	bash tests/cases/xprop_no_reset.sh

@@ -35,6 +35,8 @@ signoff_step() {
 
 mkdir -p build/signoff
 step "function (lock, design, bench, coverage, mutants)" signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants
+step "no control output unknown after reset (four-state)" make --no-print-directory xprop
+step "four-state check fails on a register without reset" make --no-print-directory xprop-case
 step "flow to global placement with its checks" make --no-print-directory flow-ci
 step "flow checks fail on bad inputs" make --no-print-directory flow-ci-cases
 step "floorplan and scan targets" make --no-print-directory check-floorplan
