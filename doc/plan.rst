@@ -26,7 +26,7 @@ Units
      - 128 descriptors of 128 bits in two single-port 128x64 macros
    * - ``match_table``
      - core
-     - ``SWAP_ENTRIES`` entries: slow page, fast page, committed bitmap, in-transit bitmap, state
+     - ``SWAP_ENTRIES`` entries (16 in this build): slow page, fast page, committed bitmap, in-transit bitmap, state
    * - ``replay_queue``
      - core
      - 16 held requests with their entry and line
@@ -57,13 +57,13 @@ Host path
 A request is taken at the port and passes four core stages. The customer's budget from the handshake to the write into the tier's command FIFO is five cycles, because the controllers' read latency already counts it. We use four and keep the fifth as timing margin. The bound is an RTL assertion.
 
 1. C1 registers the request and replicates the page number into four registers, each driving a quarter of the page comparators. A released held request enters here, ahead of new requests.
-2. C2 compares the page with the 2 x ``SWAP_ENTRIES`` page registers (48 comparators at 24 entries) and the line address with the 16 held requests and the request in C1 if it is a replay. In parallel every entry selects its own committed and in-transit bits for the line, so that the 64-to-1 select sits in C2 beside the compare.
+2. C2 compares the page with the 2 x ``SWAP_ENTRIES`` page registers (32 comparators at 16 entries) and the line address with the 16 held requests and the request in C1 if it is a replay. In parallel every entry selects its own committed and in-transit bits for the line, so that the 64-to-1 select sits in C2 beside the compare.
 3. C3 combines those bits by the hit vector, applies a bypass for the state changes made in the previous cycle, decides the destination, and arbitrates the sequencers' commands into free slots.
 4. C4 writes the command into its tier's FIFO.
 
-At SS a 40-bit compare with its fanout buffers takes about 300 ps, and the 64-to-1 select about 250 ps, side by side in C2. C3 holds the 24-way combine, the decision and the arbitration, about 600 ps. Each stage has about 920 ps after clock-to-output, 5 % derate and 30 ps of uncertainty.
+At SS a 40-bit compare with its fanout buffers takes about 300 ps, and the 64-to-1 select about 250 ps, side by side in C2. C3 holds the 16-way combine, the decision and the arbitration, about 600 ps. Each stage has about 920 ps after clock-to-output, 5 % derate and 30 ps of uncertainty.
 
-``host_req_ready`` is a register. It is high only when each FIFO and the held-request queue have room for every request in C1 to C3, the request that may be offered next, and the engine commands in C3 and C4. A request's tier is known only in C3, so each request in flight reserves a slot in both FIFOs and in the queue. An engine command uses only a slot beyond that reservation, so an accepted request never waits at C4. While a sequencer has work it is given at least one slot in four on its tier.
+``host_req_ready`` is a register. It is high only when each FIFO and the held-request queue have room for every request in C1 to C3, the request that may be offered next, and the engine commands in C3 and C4. A request's tier is known only in C3, so each request in flight reserves a slot in both FIFOs and in the queue, and the request in C3 is counted as held and as going to either tier whatever it decides. That keeps the C3 decision off the path into the ready register, at the cost of one slot. An engine command uses only a slot beyond the reservation, so an accepted request never waits at C4. A sequencer that is refused a free slot holds ``host_req_ready`` low from the next cycle until it gets one, so it misses at most about five slots in a row.
 
 Swaps
 =====
@@ -96,6 +96,9 @@ Sizes
    * - held requests
      - 16
      - the plan's figure; a full queue lowers ready
+   * - swap entries
+     - 16
+     - each entry costs about 1,275 cells at synthesis (run ``trial_24``); 16 gives about 43,400 cells after placement and about 50,000 at the end
 
 Throughput
 ----------
@@ -143,9 +146,9 @@ The outline is a 4:1 strip. Its height is set by the CXL transaction layer to th
 - The fast-tier pins take the south edge west of the macro row and the slow-tier pins the east side. The tier logic sits above its pins.
 - The two descriptor-queue macros stand against the north edge east of the host pins, pins facing the core logic.
 - The match table and host pipeline fill the north centre above the macro row, fed from the host pins.
-- Supply rails are on M1 and M2, with straps on M8 and M9 only and via stacks between. Signals route on M1 to M7.
+- Supply rails are on M1 and M2, with straps on M9 and via stacks down to the rails. M8 carries only the stacks' vias: M8 runs along the rails, so an M8 strap blocks the stacks of every rail under it. Signals route on M1 to M7.
 
-The starting utilization is 53 %, counted as standard cells and macros over the core area on the scan-swapped netlist at the floorplan. The macro area is 2,969 um2 (eight two-clock macros of 8.36 x 33.6 um and two single-port macros of 16.72 x 21.6 um). The macro row is 8 x 8.36 um of macros plus four channels, about 110 um wide.
+The starting utilization is 53 %, counted as standard cells and macros over the core area on the scan-swapped netlist at the floorplan. With 16 entries that gives a core of 272.1 x 68.0 um (18,510 um2) in a die of 274.3 x 70.2 um. The macro area is 2,969 um2 (eight two-clock macros of 8.36 x 33.6 um and two single-port macros of 16.72 x 21.6 um). The macro row is 8 x 8.36 um of macros plus four channels, about 110 um wide.
 
 Pins
 ----
