@@ -12,7 +12,13 @@ $(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc)
 
 # The layout tool takes OpenROAD's commands and the flow's steps unchanged, but its database is its
 # own, so layouts go to OpenROAD (pictures) and to sign-off as DEF.
-ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST))
+ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) CTS_ARGS='$(PNR_CTS_ARGS)' \
+  POST_DETAIL_ROUTE_TCL=$(abspath tools/route_finish.tcl)
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. Its arguments replace the
+# flow's, so the buffers and the bound are taken from the layout settings (CTS_BUF_LIST, CTS_MAX_SKEW)
+# when the flow reads them.
+PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $$(CTS_BUF_LIST) -max_skew $$(CTS_MAX_SKEW)
 
 # equivalence of the placed, scan-stitched netlist with the RTL
 EQUIV_CHECK = NUM_CORES=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) tools/equiv.sh
