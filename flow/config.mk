@@ -20,6 +20,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 
+# Wire values for every step: the platform's, with clock wires on M5 and the supply layers M8 and M9
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
+
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
@@ -45,6 +48,26 @@ export PLACE_DENSITY = 0.62
 
 # Port buffers in RVT, since SLVT is kept for timing repair
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
+
+# Hold repair margin in ps, a little over the sign-off reading because the flow estimates wires that
+# sign-off extracts
+export HOLD_SLACK_MARGIN = 10
+
+# Clock trees from the three clock pins through their muxes, built of strong SLVT buffers so that
+# each functional tree stays near 250 ps at SS. Skew is bounded per domain below the specification's 80 ps.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export CTS_MAX_SKEW = 60
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_macros.tcl
+
+# Port budgets follow the trees, so repair after the tree waits for the constraints to be read again
+# (cts_repair.tcl), under a name of our own because the flow clears SDC_FILE by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export LAYOUT_SDC_FILE = $(SDC_FILE)
+
+# Global routing goes on past overflow that it can't clear, so that detailed routing and sign-off
+# show where it stays.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Finishing: the two-clock macro ships no layout, like fakeram
 export GDS_ALLOW_EMPTY = fake.*

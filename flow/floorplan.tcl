@@ -25,15 +25,18 @@ set core_width [expr {sqrt(($cell_area + $macro_area) / $utilization * $aspect)}
 set core_height [expr {$core_width / $aspect}]
 
 # Snap to the placement grid: whole rows in y, and in x a multiple of both the site (0.054) and the
-# M1/M3 track pitch (0.036), so that rows and tracks start alike at every edge.
-set row_height 0.27
+# M1/M3 track pitch (0.036), so that rows and tracks start alike at every edge. The macros' pins are
+# M4 bars that the router reaches only on a track (pitch 0.048), and the macros stand flush with the
+# south and north edges, so both core edges go on a multiple of 8 rows (2.16 um), the nearest to the
+# aspect ratio.
 set column 0.108
+set row_block 2.16
 set core_width [expr {ceil($core_width / $column) * $column}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_height [expr {round($core_height / $row_block) * $row_block}]
 
 # The margin leaves room for the pins and their first wires outside the rows.
 set margin_x [expr {10 * $column}]
-set margin_y [expr {4 * $row_height}]
+set margin_y $row_block
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 

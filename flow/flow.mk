@@ -1,4 +1,4 @@
-# Layout flow from synthesis through global placement, run from the project root
+# Layout flow from synthesis to GDS, run from the project root
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/pme_top
@@ -17,7 +17,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DHLx* DLL
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(abspath $(FLOW_BUILD)) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(ORFS_TOOL_ARGS)
 
-.PHONY: synth floorplan place place-image flow-ci flow-ci-cases
+.PHONY: synth floorplan place cts route final gds signoff place-image flow-ci flow-ci-cases
 
 # synthesis
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -37,6 +37,39 @@ place: $(FLOW_RESULTS)/3_3_place_gp.odb.def
 
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# repair and detailed placement, then the clock trees with repair at both corners
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/rc.tcl flow/cts_macros.tcl flow/cts_repair.tcl
+	$(ORFS) do-cts
+
+# global and detailed routing, filler cells
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+# final database and its DEF, netlist and report
+final: $(FLOW_RESULTS)/6_final.def
+
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+gds: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(ORFS) do-gds
+
+# Whole sign-off of the final layout of this build
+SIGNOFF_CONFIG ?= signoff/pme_top.toml
+SIGNOFF_OUT ?= build/signoff/pme_top
+
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) -D build=$(FLOW_BUILD) --out $(SIGNOFF_OUT)
 
 # Each stage's database is also written as DEF, which OpenROAD and sign-off read.
 $(FLOW_RESULTS)/%.odb.def: $(FLOW_RESULTS)/%.odb

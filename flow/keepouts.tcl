@@ -11,7 +11,14 @@ foreach blockage [$block getBlockages] {
 }
 
 # A channel carries the wires of every macro pin that faces it (420 in a staging channel), so the
-# placer may fill it only half.
+# placer may fill it only half. The end caps at the row ends beside the macros are fixed cells, which
+# the legalizer refuses under a blockage, so a column of two sites is left out at each row end (rows
+# start on the site grid, up to a site off the halo).
+set halo $::env(MACRO_ROWS_HALO_X)
+set end_column 0.216
 foreach box $::macro_channels {
-  create_blockage -region $box -max_density 50
+  lassign $box left bottom right top
+  create_blockage -region [list $left $bottom [expr {$left + $halo}] $top] -max_density 50
+  create_blockage -region [list [expr {$left + $halo + $end_column}] $bottom [expr {$right - $halo - $end_column}] $top] -max_density 50
+  create_blockage -region [list [expr {$right - $halo}] $bottom $right $top] -max_density 50
 }

@@ -54,11 +54,13 @@ foreach {west east} [concat [lsort -dictionary $f2s] [lsort -dictionary $s2f]] {
 }
 
 # Descriptor queue: both macros against the north edge east of the host pins, pins facing west
-# towards the host pipeline and configuration logic, with a channel in front of the eastern one.
+# towards the host pipeline and configuration logic, with a channel in front of the eastern one. They
+# stand east of the staging row, because above it the gap between the rows would be the only room on
+# M2 and M4 for the 1,600 or so nets that cross the middle of the strip.
 set queue_master [[ord::get_db] findMaster fakeram7_128x64]
 set queue_width [expr {double([$queue_master getWidth]) / $dbu}]
 set queue_height [expr {double([$queue_master getHeight]) / $dbu}]
-set queue_west [on_grid [expr {$centre + $channel}]]
+set queue_west [on_grid [expr {$row_left + 4 * $pair_width + $channel}]]
 set queue_east [expr {$queue_west + $queue_width + $channel}]
 set y [expr {$core_top - $queue_height}]
 lassign [lsort -dictionary $queue] first second

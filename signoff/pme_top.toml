@@ -1,6 +1,10 @@
 include = "signoff/pme_top.limits.toml"
 design = "design.json"
 
+# The layout's build folder; make passes its own (-D build=...)
+[vars]
+build = "build/pme_top"
+
 # modes for sign-off; the layout flow uses constraints/flow.sdc
 [[mode]]
 name = "func"
@@ -10,10 +14,12 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The netlist of synthesis, before the scan swap and stitch of the layout flow (see [[inserted]]),
+# and the final layout as DEF
 [files]
-synth = "build/pme_top/synth/pme_top.v"
-def = "build/pme_top/results/asap7/pme_top/base/6_final.odb.def"
-gds = "build/pme_top/results/asap7/pme_top/base/6_final.gds"
+synth = "$build/synth/pme_top.v"
+def = "$build/results/asap7/pme_top/base/6_final.def"
+gds = "$build/results/asap7/pme_top/base/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -29,10 +35,93 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
 
-# In functional mode the scan ports carry no traffic; the SDC times them as core-clock ports with the
-# host budgets (constraints/scan_ports_func.sdc), so that no endpoint is left unconstrained.
+# Supply bumps: two rows (y 18 and 53 um) on a 25 um pitch, VDD and VSS alternating along each row and
+# between rows, so each rail has a bump every 50 um. A bump's 16 um pad feeds the two M9 straps of its
+# rail beneath it, at three points along each strap.
+[power]
+sources.VDD = [
+  ["M9", 11.08, 12.0], ["M9", 11.08, 18.0], ["M9", 11.08, 24.0], ["M9", 19.08, 12.0], ["M9", 19.08, 18.0], ["M9", 19.08, 24.0],
+  ["M9", 59.08, 12.0], ["M9", 59.08, 18.0], ["M9", 59.08, 24.0], ["M9", 67.08, 12.0], ["M9", 67.08, 18.0], ["M9", 67.08, 24.0],
+  ["M9", 107.08, 12.0], ["M9", 107.08, 18.0], ["M9", 107.08, 24.0], ["M9", 115.08, 12.0], ["M9", 115.08, 18.0], ["M9", 115.08, 24.0],
+  ["M9", 155.08, 12.0], ["M9", 155.08, 18.0], ["M9", 155.08, 24.0], ["M9", 163.08, 12.0], ["M9", 163.08, 18.0], ["M9", 163.08, 24.0],
+  ["M9", 211.08, 12.0], ["M9", 211.08, 18.0], ["M9", 211.08, 24.0], ["M9", 219.08, 12.0], ["M9", 219.08, 18.0], ["M9", 219.08, 24.0],
+  ["M9", 259.08, 12.0], ["M9", 259.08, 18.0], ["M9", 259.08, 24.0], ["M9", 267.08, 12.0], ["M9", 267.08, 18.0], ["M9", 267.08, 24.0],
+  ["M9", 35.08, 47.0], ["M9", 35.08, 53.0], ["M9", 35.08, 59.0], ["M9", 43.08, 47.0], ["M9", 43.08, 53.0], ["M9", 43.08, 59.0],
+  ["M9", 83.08, 47.0], ["M9", 83.08, 53.0], ["M9", 83.08, 59.0], ["M9", 91.08, 47.0], ["M9", 91.08, 53.0], ["M9", 91.08, 59.0],
+  ["M9", 131.08, 47.0], ["M9", 131.08, 53.0], ["M9", 131.08, 59.0], ["M9", 139.08, 47.0], ["M9", 139.08, 53.0], ["M9", 139.08, 59.0],
+  ["M9", 179.08, 47.0], ["M9", 179.08, 53.0], ["M9", 179.08, 59.0], ["M9", 187.08, 47.0], ["M9", 187.08, 53.0], ["M9", 187.08, 59.0],
+  ["M9", 235.08, 47.0], ["M9", 235.08, 53.0], ["M9", 235.08, 59.0], ["M9", 243.08, 47.0], ["M9", 243.08, 53.0], ["M9", 243.08, 59.0],
+]
+sources.VSS = [
+  ["M9", 31.08, 12.0], ["M9", 31.08, 18.0], ["M9", 31.08, 24.0], ["M9", 39.08, 12.0], ["M9", 39.08, 18.0], ["M9", 39.08, 24.0],
+  ["M9", 79.08, 12.0], ["M9", 79.08, 18.0], ["M9", 79.08, 24.0], ["M9", 87.08, 12.0], ["M9", 87.08, 18.0], ["M9", 87.08, 24.0],
+  ["M9", 135.08, 12.0], ["M9", 135.08, 18.0], ["M9", 135.08, 24.0], ["M9", 143.08, 12.0], ["M9", 143.08, 18.0], ["M9", 143.08, 24.0],
+  ["M9", 183.08, 12.0], ["M9", 183.08, 18.0], ["M9", 183.08, 24.0], ["M9", 191.08, 12.0], ["M9", 191.08, 18.0], ["M9", 191.08, 24.0],
+  ["M9", 231.08, 12.0], ["M9", 231.08, 18.0], ["M9", 231.08, 24.0], ["M9", 239.08, 12.0], ["M9", 239.08, 18.0], ["M9", 239.08, 24.0],
+  ["M9", 7.08, 47.0], ["M9", 7.08, 53.0], ["M9", 7.08, 59.0], ["M9", 15.08, 47.0], ["M9", 15.08, 53.0], ["M9", 15.08, 59.0],
+  ["M9", 55.08, 47.0], ["M9", 55.08, 53.0], ["M9", 55.08, 59.0], ["M9", 63.08, 47.0], ["M9", 63.08, 53.0], ["M9", 63.08, 59.0],
+  ["M9", 111.08, 47.0], ["M9", 111.08, 53.0], ["M9", 111.08, 59.0], ["M9", 119.08, 47.0], ["M9", 119.08, 53.0], ["M9", 119.08, 59.0],
+  ["M9", 159.08, 47.0], ["M9", 159.08, 53.0], ["M9", 159.08, 59.0], ["M9", 167.08, 47.0], ["M9", 167.08, 53.0], ["M9", 167.08, 59.0],
+  ["M9", 207.08, 47.0], ["M9", 207.08, 53.0], ["M9", 207.08, 59.0], ["M9", 215.08, 47.0], ["M9", 215.08, 53.0], ["M9", 215.08, 59.0],
+  ["M9", 255.08, 47.0], ["M9", 255.08, 53.0], ["M9", 255.08, 59.0], ["M9", 263.08, 47.0], ["M9", 263.08, 53.0], ["M9", 263.08, 59.0],
+]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ft_fifo.read_gray", "u_ft_fifo.write_gray", "u_st_fifo.read_gray", "u_st_fifo.write_gray",
+        "u_ft_port.written_gray", "u_st_port.written_gray", "u_swap_sched.abort_req", "u_ft_port.abort_ack",
+        "u_st_port.abort_ack"]
+reason = "Gray pointers of the command FIFOs, Gray counts of written lines and the four-phase abort handshake, each through sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_stage_f2s.write_pointer_gray", "u_stage_s2f.write_pointer_gray"]
+gated_by = ["u_ft_port.incoming_clear", "u_st_port.incoming_clear"]
+reason = "Gray write pointers of the staging buffers through sync_2ff; the reading tier clears its synchronized copy during an abort"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ft_fifo.g_word[*].word", "u_st_fifo.g_word[*].word"]
+reason = "command FIFO words, read at the tier clock only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_swap_sched.abort_epoch"]
+reason = "abort epoch, steady while the abort request is up and taken by a tier only after its synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asserted at the pin, released through reset_sync in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ft_rst_n"]
+modes = ["func"]
+reason = "asserted at the pin, released through reset_sync in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["st_rst_n"]
+modes = ["func"]
+reason = "asserted at the pin, released through reset_sync in each domain"
+
+# The last flop of each chain drives its scan_out, which the functional mode times against core_clk
+# although it carries data only in scan shift, when scan_clk clocks every chain.
+[[crossing]]
+scheme = "other"
+from = ["u_ft_port.accepted[4]", "u_st_fifo.u_write_pointer_sync.stage2[1]", "u_st_port.outgoing_data[126]",
+        "u_stage_s2f.read_row[1]"]
+to = ["scan_out"]
+reason = "chain ends in the tier domains; scan_out is read only in scan shift"
+
+# In functional mode the scan ports carry no data (scan_en is 0, the chains hold still). The SDC still
+# times them against core_clk so that no endpoint is left unconstrained, with 100 ps budgets, because
+# scan_in feeds falling-edge chain heads that have only half a core period.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
