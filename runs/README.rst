@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is a run that decided something. Timing is the slow corner (SS) after global placement with placement parasitics, ideal clocks, 5 % derates and the specification's uncertainty, read from the placed DEF by ``scripts/place_timing.tcl`` with ``constraints/func.sdc``. Hold, routing overflow and DRC are not reached before the clock tree and routing. Cells are instances after global placement without well taps. Records of the runs are in the files named in the first column.
+Each row is a run that decided something. Up to run 3, timing is the slow corner (SS) after global placement with placement parasitics, ideal clocks, 5 % derates and the specification's uncertainty, read from the placed DEF by ``scripts/place_timing.tcl`` with ``constraints/func.sdc``; hold, routing overflow and DRC are not reached there. Run 4 is the sign-off command's whole run on the routed layout (extracted parasitics, propagated clocks), and its hold figure is the worst over modes and corners. Cells are instances after global placement without well taps. Records of the runs are in the files named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -43,3 +43,12 @@ Each row is a run that decided something. Timing is the slow corner (SS) after g
      - 0.099
      - not reached
      - 43,434 / 7,282
+   * - `first_pass <first_pass.rst>`_
+     - 9f18fa5, flow as committed in 78b2cad
+     - GDS, detailed routing not closed
+     - -13 / +78 / +70
+     - -40
+     - +9.5 (FF)
+     - 0.100
+     - 5 (deck), 890 (router)
+     - 50,075 / 7,907
