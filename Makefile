@@ -31,3 +31,11 @@ xprop:
 
 xprop-case:
 	bash tests/cases/xprop_no_reset.sh
+
+# hold-buffer and SLVT shares of the routed layout, and their bad input
+.PHONY: cell-shares cell-shares-case
+cell-shares:
+	DEF_FILE=$(FLOW_RESULTS)/6_final.def openroad -no_init -exit scripts/cell_shares.tcl
+
+cell-shares-case:
+	bash tests/cases/cell_shares_bad.sh $(FLOW_RESULTS)/6_final.def

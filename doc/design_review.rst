@@ -97,7 +97,7 @@ The plan was reviewed before design work, and again later from the requirements 
      - Hold repair on the 584 functional inputs, with a minimum input delay of 0 ns counted from the clock pin, would take about 7 % of the cell area.
      - low
      - None in the design. Port budgets count from the mean clock arrival at the port registers, so an input needs only hold time, skew and uncertainty, not the insertion delay. The first routed run had 6,036 hold buffers in all, 6.6 % of the cell area, under the 8 % limit; that run's routing was not clean, so the figure stands until the final run.
-     - hold-buffer share on the routed database (run ``first_pass``; an own script is still to come)
+     - hold-buffer share on the routed database (``make cell-shares`` on run ``first_pass``)
    * - 18
      - A push into a full descriptor queue had no defined outcome, and there is no read path to see it.
      - medium
