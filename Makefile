@@ -39,3 +39,13 @@ cell-shares:
 
 cell-shares-case:
 	bash tests/cases/cell_shares_bad.sh $(FLOW_RESULTS)/6_final.def
+
+# clock insertion and skew per domain in both modes on the routed layout, macros' clock pins
+# included, with the sign-off run's SS parasitics; and its bad input
+.PHONY: clock-tree clock-tree-case
+CLOCK_TREE = DEF_FILE=$(FLOW_RESULTS)/6_final.def SPEF_FILE=$(SIGNOFF_OUT)/parasitics/SS.spef openroad -no_init -exit scripts/clock_tree.tcl
+clock-tree:
+	MODE=func $(CLOCK_TREE); func=$$?; MODE=shift $(CLOCK_TREE); shift=$$?; [ $$func -eq 0 ] && [ $$shift -eq 0 ]
+
+clock-tree-case:
+	EXTRA_SDC=tests/cases/clock_late.sdc MODE=func $(CLOCK_TREE) | grep -q '^FAIL core_clk' && echo "clock tree case: caught"

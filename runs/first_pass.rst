@@ -80,7 +80,10 @@ crossings, structure, placement, grid, power, corners, constrained, exceptions) 
      - 75 mW planned
 
 The hold buffer and SLVT shares were counted on the final DEF by instance name and LEF cell size, since
-sign-off does not measure them. Figures that touch the macros rest on their typical-only views and
+sign-off does not measure them (the count is now ``make cell-shares``). ``make clock-tree`` later read
+this run's clock trees with the macros' clock pins counted: ft_clk reaches 398 ps of insertion and
+147 ps of skew, st_clk 107 ps of skew and scan_clk 372 ps and 150 ps, all at the staging macros'
+clock pins, against 350 ps and 80 ps. Sign-off's own clock figures count registers only. Figures that touch the macros rest on their typical-only views and
 are estimates.
 
 Failing items, with lines from the report::
