@@ -745,7 +745,7 @@ package pme_ref_pkg;
     endfunction
 
     // ---------------------------------------------------------------
-    // helpers for the test
+    // small functions for the tests
 
     function bit line_in_transit(int id, int line);
       swap_record record = swaps[id];
