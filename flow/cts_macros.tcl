@@ -17,3 +17,26 @@ foreach inst [$block getInsts] {
   }
 }
 puts "macro clocks: [llength $::macro_clock_pins] pins taken off their nets"
+
+# core_clk port buffer
+# The port would otherwise meet its clock mux directly. The tree builder starts below the buffer.
+set port [$block findBTerm core_clk]
+set port_net [$port getNet]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]] core_clk_port_buffer]
+set port_loads [$port_net getITerms]
+set buffered [odb::dbNet_create $block core_clk_buffered]
+$buffered setSigType CLOCK
+foreach iterm $port_loads {
+  $iterm disconnect
+  $iterm connect $buffered
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $buffered
+set core [$block getCoreArea]
+set pin_box [[lindex [$port getBPins] 0] getBBox]
+set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [[$port_buffer getMaster] getWidth])}]
+set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 270)}]
+$port_buffer setLocation $x $y
+$port_buffer setPlacementStatus PLACED
+global_connect
+puts "core_clk: port buffer [[$port_buffer getMaster] getName] drives [llength $port_loads] pins"

@@ -40,28 +40,112 @@ proc on_grid {x} {
 set staging_master [[ord::get_db] findMaster fakeregfile_128x64]
 set staging_width [expr {double([$staging_master getWidth]) / $dbu}]
 set staging_height [expr {double([$staging_master getHeight]) / $dbu}]
-set channel [on_grid 10.0]
+set channel [on_grid 15.28]
 set pair_width [expr {2 * $staging_width + $channel}]
-set row_left [on_grid [expr {$centre - 2 * $pair_width}]]
+
+# The M9 straps of the grid (pdn.tcl: 1.6 um wide, one every 4 um from 2 um into the core, nets
+# alternating) drop a via stack onto every supply bar of a macro they cross. A stack within about
+# 1.5 um of a pin edge blocks the M4 tracks into the pins, so the row is slid along the site grid
+# until every pin edge has the most room to the nearest strap on its macro's side. A pair is about
+# 32 um wide, a multiple of the strap pitch, so all pairs get the same room (1.5 um at best).
+proc strap_room {edge inside} {
+  set first [expr {$::core_left + 2.0}]
+  set room 1e9
+  for {set k -1} {$k <= ($::core_right - $::core_left) / 4 + 1} {incr k} {
+    set strap [expr {$first + 4.0 * $k}]
+    set near [expr {$inside > 0 ? ($strap - 0.8) - $edge : $edge - ($strap + 0.8)}]
+    if {abs($strap - $edge) <= 0.8} {
+      return 0.0
+    }
+    if {$near > 0 && $near < $room} {
+      set room $near
+    }
+  }
+  return $room
+}
+proc pin_edges {row_left} {
+  global staging_width channel pair_width queue_width
+  set edges {}
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set x [expr {$row_left + $pair * $pair_width + $staging_width}]
+    lappend edges [list $x -1] [list [expr {$x + $channel}] 1]
+  }
+  set queue_west [on_grid [expr {$row_left + 4 * $pair_width + $channel}]]
+  lappend edges [list $queue_west 1] [list [expr {$queue_west + $queue_width + $channel}] 1]
+  return $edges
+}
+set queue_master [[ord::get_db] findMaster fakeram7_128x64]
+set queue_width [expr {double([$queue_master getWidth]) / $dbu}]
+set nominal [on_grid [expr {$centre - 2 * $pair_width}]]
+set best_room -1
+for {set step 0} {$step <= 40} {incr step} {
+  foreach candidate [list [expr {$nominal + $step * 0.108}] [expr {$nominal - $step * 0.108}]] {
+    set room 1e9
+    foreach edge [pin_edges $candidate] {
+      set room [expr {min($room, [strap_room {*}$edge])}]
+    }
+    if {$room > $best_room + 0.01} {
+      set best_room $room
+      set row_left $candidate
+    }
+  }
+}
+puts [format "macros: staging row from x %.3f um, %.2f um from every pin edge to the nearest strap" $row_left $best_room]
+
+# The M4 pins are 0.024 um wide at the pin edge, 0.024 um short of the supply bars, and the M5 tracks
+# run at 0.012 + 0.048 k um. Where a track falls on a pin or between pin and bar, the router's via
+# on the pin breaks M4 spacing to the bar. Across the layouts so far, pin edges at these offsets
+# from the 0.048 um grid routed clean (mirrored macros 0.032 and 0.040, others 0.024 to 0.032),
+# while 0.020 and 0.044 (mirrored) and 0.004 and 0.044 (others) did not. Each pin edge is set to the
+# middle of its clean range by the row start and by each channel, within 0.024 um of its nominal width.
+proc phase_error {x target} {
+  set phase [expr {fmod($x - $target, 0.048)}]
+  if {$phase < 0} {
+    set phase [expr {$phase + 0.048}]
+  }
+  return [expr {min($phase, 0.048 - $phase)}]
+}
+set mirrored_phase 0.036
+set upright_phase 0.028
+proc best_shift {score} {
+  set best 0.0
+  set best_error 1.0
+  for {set nm -24} {$nm <= 24} {incr nm} {
+    set shift [expr {$nm / 1000.0}]
+    set error [apply $score $shift]
+    if {$error < $best_error - 1e-6 || (abs($error - $best_error) < 1e-6 && abs($shift) < abs($best))} {
+      set best $shift
+      set best_error $error
+    }
+  }
+  return $best
+}
+set start [expr {$row_left + [best_shift [list {shift} "phase_error \[expr {$row_left + $staging_width + \$shift}\] $mirrored_phase"]]}]
+set row_left $start
 set ::macro_channels {}
 set pair 0
 foreach {west east} [concat [lsort -dictionary $f2s] [lsort -dictionary $s2f]] {
-  set x [expr {$row_left + $pair * $pair_width}]
-  place_macro -macro_name $west -location [list $x $core_bottom] -orientation MY -exact
-  place_macro -macro_name $east -location [list [expr {$x + $staging_width + $channel}] $core_bottom] -orientation R0 -exact
-  lappend ::macro_channels [list [expr {$x + $staging_width}] $core_bottom [expr {$x + $staging_width + $channel}] [expr {$core_bottom + $staging_height}]]
+  set edge [expr {$start + $staging_width}]
+  set width [expr {$channel + [best_shift [list {shift} "expr {max(\[phase_error \[expr {$edge + $channel + \$shift}\] $upright_phase\], \[phase_error \[expr {$edge + $channel + \$shift + 2 * $staging_width}\] $mirrored_phase\])}"]]}]
+  place_macro -macro_name $west -location [list $start $core_bottom] -orientation MY -exact
+  place_macro -macro_name $east -location [list [expr {$start + $staging_width + $width}] $core_bottom] -orientation R0 -exact
+  lappend ::macro_channels [list [expr {$start + $staging_width}] $core_bottom [expr {$start + $staging_width + $width}] [expr {$core_bottom + $staging_height}]]
+  puts [format "macros: pair %d from x %.3f um, channel %.3f um, pin edges %.3f and %.3f um off the 0.048 um grid" $pair $start $width \
+    [expr {fmod($edge, 0.048)}] [expr {fmod($edge + $width, 0.048)}]]
+  set start [expr {$start + 2 * $staging_width + $width}]
   incr pair
 }
+set row_right $start
 
 # Descriptor queue: both macros against the north edge east of the host pins, pins facing west
 # towards the host pipeline and configuration logic, with a channel in front of the eastern one. They
 # stand east of the staging row, because above it the gap between the rows would be the only room on
 # M2 and M4 for the 1,600 or so nets that cross the middle of the strip.
-set queue_master [[ord::get_db] findMaster fakeram7_128x64]
-set queue_width [expr {double([$queue_master getWidth]) / $dbu}]
 set queue_height [expr {double([$queue_master getHeight]) / $dbu}]
-set queue_west [on_grid [expr {$row_left + 4 * $pair_width + $channel}]]
+set queue_west [on_grid [expr {$row_right + $channel}]]
+set queue_west [expr {$queue_west + [best_shift [list {shift} "phase_error \[expr {$queue_west + \$shift}\] $upright_phase"]]}]
 set queue_east [expr {$queue_west + $queue_width + $channel}]
+set queue_east [expr {$queue_east + [best_shift [list {shift} "phase_error \[expr {$queue_east + \$shift}\] $upright_phase"]]}]
 set y [expr {$core_top - $queue_height}]
 lassign [lsort -dictionary $queue] first second
 place_macro -macro_name $first -location [list $queue_west $y] -orientation R0 -exact

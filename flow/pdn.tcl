@@ -11,12 +11,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0 -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
 
-# M8 carries no straps here. It runs along the rails, so a strap on it cuts the rails beneath it off
-# from M9 (even one 0.24 um wide, centred on a rail of its own net, blocked the stacks of five rails).
-# It stays free of signals, for the grid of the level above.
+# M8 can't run over the rails, since pdngen keeps the rails' stacks about 0.5 um away from any M8
+# shape and so cuts the rails beneath it off. Only some M9 straps sit under a bump, so they are
+# joined instead by a ring in the die margin, M8 along the south and north edges, and the straps
+# are carried down to it.
+add_pdn_ring -grid core -layers {M8 M9} -widths {0.45 0.3} -spacings {0.2 0.2} -core_offsets {0.1 0.8 0.1 0.8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The kit's default via arrays break the cut spacing of V6 and V8, so the pitch of the cuts is set.
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
