@@ -52,3 +52,12 @@ Each row is a run that decided something. Up to run 3, timing is the slow corner
      - 0.100
      - 5 (deck), 890 (router)
      - 50,075 / 7,907
+   * - `second_pass <second_pass.rst>`_
+     - 9f18fa5, flow of c8583c8
+     - GDS, routing clean; timing not judged
+     - not judged
+     - not judged
+     - not judged
+     - not read
+     - 0 (router); deck not run
+     - not counted

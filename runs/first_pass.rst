@@ -112,7 +112,8 @@ Diagnosis
   flow does not repair after routing, and core_clk meets its clock mux with no buffer.
 - Routing, LVS, parasitics and DRC all come from the unclosed M4 pin access at the staging macros.
   The grid's M2 to M9 via stacks stand under every M9 strap, and where a strap lies within about
-  1.5 um of a macro's pin edge they block the M4 tracks into the pins.
+  1.5 um of a macro's pin edge they block the M4 tracks into the pins. (Run 5 showed that this was
+  not the cause: the pin edges' offset against the M5 tracks was; see ``second_pass.rst``.)
 - IR drop: the drop peaks inside the staging macros, which reach the M9 straps only through the
   via stacks at the few places where a strap crosses them. Macro power is also 77.5 mW, twice the
   38 mW of the specification, because the macros' Liberty power comes on top of the stated figure.
