@@ -142,11 +142,11 @@ Floorplan
 
 The outline is a 4:1 strip. Its height is set by the CXL transaction layer to the north and the two memory controllers to the south.
 
-- The eight staging macros form one row flush with the south edge at the centre, in mirrored pairs whose pin edges face a shared channel of about 10 um. Each channel holds its macros' input and output registers. The fast-to-slow buffer takes the west half of the row and the slow-to-fast buffer the east half, so each buffer's writer is near.
+- The eight staging macros form one row flush with the south edge at the centre, in mirrored pairs whose pin edges face a shared channel of about 15 um. Each channel holds its macros' input and output registers. The row start and the channel widths are set to a few nanometres so that every macro pin edge lies at an offset from the M4 and M5 tracks at which the router reaches the pins cleanly. The fast-to-slow buffer takes the west half of the row and the slow-to-fast buffer the east half, so each buffer's writer is near.
 - The fast-tier pins take the south edge west of the macro row and the slow-tier pins the east side. The tier logic sits above its pins.
-- The two descriptor-queue macros stand against the north edge east of the host pins, pins facing the core logic.
+- The two descriptor-queue macros stand against the north edge east of the host pins and east of the staging row, pins facing the core logic. Above the middle of the staging row they would leave a 12 um gap for the 1,600 or so nets that cross the strip's middle, which overflowed global routing.
 - The match table and host pipeline fill the north centre above the macro row, fed from the host pins.
-- Supply rails are on M1 and M2, with straps on M9 and via stacks down to the rails. M8 carries only the stacks' vias: M8 runs along the rails, so an M8 strap blocks the stacks of every rail under it. Signals route on M1 to M7.
+- Supply rails are on M1 and M2, with straps on M9 and via stacks down to the rails, and an M8/M9 ring in the die margin that ties the straps together. M8 carries no strap over the core: M8 runs along the rails, so an M8 strap blocks the stacks of every rail under it. Signals route on M1 to M7.
 
 The starting utilization is 53 %, counted as standard cells and macros over the core area on the scan-swapped netlist at the floorplan. With 16 entries that gives a core of 272.1 x 68.0 um (18,510 um2) in a die of 274.3 x 70.2 um. The macro area is 2,969 um2 (eight two-clock macros of 8.36 x 33.6 um and two single-port macros of 16.72 x 21.6 um). The macro row is 8 x 8.36 um of macros plus four channels, about 110 um wide.
 
