@@ -22,3 +22,9 @@ PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $$(CTS_BUF_L
 
 # equivalence of the placed, scan-stitched netlist with the RTL
 EQUIV_CHECK = NUM_CORES=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) tools/equiv.sh
+
+# scan shift through every chain of a routed netlist, in the simulator
+SCAN_SHIFT = env FLOW_HOME=$(FLOW_HOME) bash tools/scan_shift.sh
+
+# The layout tool also writes the hand-off abstract and the Liberty models of the routed block.
+VIEWS_PNR = $(PNR_EXE) -threads $(FLOW_THREADS) -exit
