@@ -49,3 +49,11 @@ clock-tree:
 
 clock-tree-case:
 	EXTRA_SDC=tests/cases/clock_late.sdc MODE=func $(CLOCK_TREE) | grep -q '^FAIL core_clk' && echo "clock tree case: caught"
+
+# a pseudo-random stream shifted through every scan chain of the routed netlist, and its bad input
+.PHONY: scan-shift scan-shift-case
+scan-shift:
+	$(SCAN_SHIFT) $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.tsv build/scan_shift/run
+
+scan-shift-case:
+	bash tests/cases/scan_shift_bad.sh $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.tsv $(SCAN_SHIFT)
