@@ -159,3 +159,5 @@ Power
 =====
 
 The customer's analysis takes 4 mW per two-clock macro and 3 mW per single-port macro, 38 mW in all. With the standard cells the plan estimates about 75 mW at TT. Static IR drop must stay within 3 % per rail. Because a hierarchy adds its drops, the 3 % is this block's own share; the expander top keeps its own grid's drop within the rest of its budget.
+
+Power comes from the expander top's supply bumps over the block, which land on the M9 straps. Over the standard cells they stand in two rows, at y 18 um and y 53 um, with VDD and VSS alternating every 24 um along each row, and each 16 um pad feeds the two straps of its rail beneath it. The macros draw most of the power, and an M9 strap is 1.6 um wide at 0.4 ohm a square, so it drops about 0.25 mV per micron for every milliampere it carries. A staging macro needs about 11 mA in the drop analysis, and with only the two rows that current ran some 30 um along one strap from the nearest bump, which dropped 96 mV (13.8 %) on VDD and 102 mV (14.6 %) on VSS in run 5. So every staging macro also gets a VDD pad over its south half and a VSS pad over its north half, each on the strap of its rail that crosses the macro, and each queue macro gets a pad of each rail. The row pads that would overlap them are left out. With these pads the same kind of layout drops 2.3 % on each rail (run 6). The top must place its bumps at these points, which signoff/pme_top.toml lists.

@@ -35,35 +35,44 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
 
-# Supply bumps: two rows (y 18 and 53 um) on a 25 um pitch, VDD and VSS alternating along each row and
-# between rows, so each rail has a bump every 50 um. A bump's 16 um pad feeds the two M9 straps of its
-# rail beneath it, at three points along each strap.
+# Supply bumps of the expander top over the block. Over the standard cells they stand in two rows
+# (y 18 and 53 um), VDD and VSS alternating every 24 um along each row, and each 16 um pad feeds the two
+# M9 straps of its rail beneath it at three points. The macros draw most of the power, so each staging
+# macro also has a VDD pad over its south half and a VSS pad over its north half, on the strap of each
+# rail that crosses it, and each queue macro has a pad of each rail; the row pads that would overlap
+# them over the staging row are left out.
 [power]
 sources.VDD = [
-  ["M9", 11.08, 12.0], ["M9", 11.08, 18.0], ["M9", 11.08, 24.0], ["M9", 19.08, 12.0], ["M9", 19.08, 18.0], ["M9", 19.08, 24.0],
-  ["M9", 59.08, 12.0], ["M9", 59.08, 18.0], ["M9", 59.08, 24.0], ["M9", 67.08, 12.0], ["M9", 67.08, 18.0], ["M9", 67.08, 24.0],
-  ["M9", 107.08, 12.0], ["M9", 107.08, 18.0], ["M9", 107.08, 24.0], ["M9", 115.08, 12.0], ["M9", 115.08, 18.0], ["M9", 115.08, 24.0],
-  ["M9", 155.08, 12.0], ["M9", 155.08, 18.0], ["M9", 155.08, 24.0], ["M9", 163.08, 12.0], ["M9", 163.08, 18.0], ["M9", 163.08, 24.0],
-  ["M9", 211.08, 12.0], ["M9", 211.08, 18.0], ["M9", 211.08, 24.0], ["M9", 219.08, 12.0], ["M9", 219.08, 18.0], ["M9", 219.08, 24.0],
-  ["M9", 259.08, 12.0], ["M9", 259.08, 18.0], ["M9", 259.08, 24.0], ["M9", 267.08, 12.0], ["M9", 267.08, 18.0], ["M9", 267.08, 24.0],
-  ["M9", 35.08, 47.0], ["M9", 35.08, 53.0], ["M9", 35.08, 59.0], ["M9", 43.08, 47.0], ["M9", 43.08, 53.0], ["M9", 43.08, 59.0],
-  ["M9", 83.08, 47.0], ["M9", 83.08, 53.0], ["M9", 83.08, 59.0], ["M9", 91.08, 47.0], ["M9", 91.08, 53.0], ["M9", 91.08, 59.0],
-  ["M9", 131.08, 47.0], ["M9", 131.08, 53.0], ["M9", 131.08, 59.0], ["M9", 139.08, 47.0], ["M9", 139.08, 53.0], ["M9", 139.08, 59.0],
-  ["M9", 179.08, 47.0], ["M9", 179.08, 53.0], ["M9", 179.08, 59.0], ["M9", 187.08, 47.0], ["M9", 187.08, 53.0], ["M9", 187.08, 59.0],
-  ["M9", 235.08, 47.0], ["M9", 235.08, 53.0], ["M9", 235.08, 59.0], ["M9", 243.08, 47.0], ["M9", 243.08, 53.0], ["M9", 243.08, 59.0],
+  ["M9", 11.08, 12], ["M9", 11.08, 18], ["M9", 11.08, 24], ["M9", 19.08, 12], ["M9", 19.08, 18], ["M9", 19.08, 24],
+  ["M9", 59.08, 12], ["M9", 59.08, 18], ["M9", 59.08, 24], ["M9", 67.08, 12], ["M9", 67.08, 18], ["M9", 67.08, 24],
+  ["M9", 211.08, 12], ["M9", 211.08, 18], ["M9", 211.08, 24], ["M9", 219.08, 12], ["M9", 219.08, 18], ["M9", 219.08, 24],
+  ["M9", 259.08, 12], ["M9", 259.08, 18], ["M9", 259.08, 24], ["M9", 267.08, 12], ["M9", 267.08, 18], ["M9", 267.08, 24],
+  ["M9", 35.08, 47], ["M9", 35.08, 53], ["M9", 35.08, 59], ["M9", 43.08, 47], ["M9", 43.08, 53], ["M9", 43.08, 59],
+  ["M9", 83.08, 47], ["M9", 83.08, 53], ["M9", 83.08, 59], ["M9", 91.08, 47], ["M9", 91.08, 53], ["M9", 91.08, 59],
+  ["M9", 131.08, 47], ["M9", 131.08, 53], ["M9", 131.08, 59], ["M9", 139.08, 47], ["M9", 139.08, 53], ["M9", 139.08, 59],
+  ["M9", 179.08, 47], ["M9", 179.08, 53], ["M9", 179.08, 59], ["M9", 187.08, 47], ["M9", 187.08, 53], ["M9", 187.08, 59],
+  ["M9", 235.08, 47], ["M9", 235.08, 53], ["M9", 235.08, 59], ["M9", 243.08, 47], ["M9", 243.08, 53], ["M9", 243.08, 59],
+  ["M9", 75.08, 6], ["M9", 75.08, 10], ["M9", 75.08, 14], ["M9", 99.08, 6], ["M9", 99.08, 10], ["M9", 99.08, 14],
+  ["M9", 107.08, 6], ["M9", 107.08, 10], ["M9", 107.08, 14], ["M9", 131.08, 6], ["M9", 131.08, 10], ["M9", 131.08, 14],
+  ["M9", 139.08, 6], ["M9", 139.08, 10], ["M9", 139.08, 14], ["M9", 163.08, 6], ["M9", 163.08, 10], ["M9", 163.08, 14],
+  ["M9", 171.08, 6], ["M9", 171.08, 10], ["M9", 171.08, 14], ["M9", 195.08, 6], ["M9", 195.08, 10], ["M9", 195.08, 14],
+  ["M9", 219.08, 50], ["M9", 219.08, 54], ["M9", 227.08, 50], ["M9", 227.08, 54], ["M9", 251.08, 63], ["M9", 251.08, 67],
+  ["M9", 259.08, 63], ["M9", 259.08, 67],
 ]
 sources.VSS = [
-  ["M9", 31.08, 12.0], ["M9", 31.08, 18.0], ["M9", 31.08, 24.0], ["M9", 39.08, 12.0], ["M9", 39.08, 18.0], ["M9", 39.08, 24.0],
-  ["M9", 79.08, 12.0], ["M9", 79.08, 18.0], ["M9", 79.08, 24.0], ["M9", 87.08, 12.0], ["M9", 87.08, 18.0], ["M9", 87.08, 24.0],
-  ["M9", 135.08, 12.0], ["M9", 135.08, 18.0], ["M9", 135.08, 24.0], ["M9", 143.08, 12.0], ["M9", 143.08, 18.0], ["M9", 143.08, 24.0],
-  ["M9", 183.08, 12.0], ["M9", 183.08, 18.0], ["M9", 183.08, 24.0], ["M9", 191.08, 12.0], ["M9", 191.08, 18.0], ["M9", 191.08, 24.0],
-  ["M9", 231.08, 12.0], ["M9", 231.08, 18.0], ["M9", 231.08, 24.0], ["M9", 239.08, 12.0], ["M9", 239.08, 18.0], ["M9", 239.08, 24.0],
-  ["M9", 7.08, 47.0], ["M9", 7.08, 53.0], ["M9", 7.08, 59.0], ["M9", 15.08, 47.0], ["M9", 15.08, 53.0], ["M9", 15.08, 59.0],
-  ["M9", 55.08, 47.0], ["M9", 55.08, 53.0], ["M9", 55.08, 59.0], ["M9", 63.08, 47.0], ["M9", 63.08, 53.0], ["M9", 63.08, 59.0],
-  ["M9", 111.08, 47.0], ["M9", 111.08, 53.0], ["M9", 111.08, 59.0], ["M9", 119.08, 47.0], ["M9", 119.08, 53.0], ["M9", 119.08, 59.0],
-  ["M9", 159.08, 47.0], ["M9", 159.08, 53.0], ["M9", 159.08, 59.0], ["M9", 167.08, 47.0], ["M9", 167.08, 53.0], ["M9", 167.08, 59.0],
-  ["M9", 207.08, 47.0], ["M9", 207.08, 53.0], ["M9", 207.08, 59.0], ["M9", 215.08, 47.0], ["M9", 215.08, 53.0], ["M9", 215.08, 59.0],
-  ["M9", 255.08, 47.0], ["M9", 255.08, 53.0], ["M9", 255.08, 59.0], ["M9", 263.08, 47.0], ["M9", 263.08, 53.0], ["M9", 263.08, 59.0],
+  ["M9", 31.08, 12], ["M9", 31.08, 18], ["M9", 31.08, 24], ["M9", 39.08, 12], ["M9", 39.08, 18], ["M9", 39.08, 24],
+  ["M9", 231.08, 12], ["M9", 231.08, 18], ["M9", 231.08, 24], ["M9", 239.08, 12], ["M9", 239.08, 18], ["M9", 239.08, 24],
+  ["M9", 7.08, 47], ["M9", 7.08, 53], ["M9", 7.08, 59], ["M9", 15.08, 47], ["M9", 15.08, 53], ["M9", 15.08, 59],
+  ["M9", 55.08, 47], ["M9", 55.08, 53], ["M9", 55.08, 59], ["M9", 63.08, 47], ["M9", 63.08, 53], ["M9", 63.08, 59],
+  ["M9", 111.08, 47], ["M9", 111.08, 53], ["M9", 111.08, 59], ["M9", 119.08, 47], ["M9", 119.08, 53], ["M9", 119.08, 59],
+  ["M9", 159.08, 47], ["M9", 159.08, 53], ["M9", 159.08, 59], ["M9", 167.08, 47], ["M9", 167.08, 53], ["M9", 167.08, 59],
+  ["M9", 207.08, 47], ["M9", 207.08, 53], ["M9", 207.08, 59], ["M9", 215.08, 47], ["M9", 215.08, 53], ["M9", 215.08, 59],
+  ["M9", 255.08, 47], ["M9", 255.08, 53], ["M9", 255.08, 59], ["M9", 263.08, 47], ["M9", 263.08, 53], ["M9", 263.08, 59],
+  ["M9", 79.08, 24], ["M9", 79.08, 28], ["M9", 79.08, 32], ["M9", 103.08, 24], ["M9", 103.08, 28], ["M9", 103.08, 32],
+  ["M9", 111.08, 24], ["M9", 111.08, 28], ["M9", 111.08, 32], ["M9", 135.08, 24], ["M9", 135.08, 28], ["M9", 135.08, 32],
+  ["M9", 143.08, 24], ["M9", 143.08, 28], ["M9", 143.08, 32], ["M9", 167.08, 24], ["M9", 167.08, 28], ["M9", 167.08, 32],
+  ["M9", 175.08, 24], ["M9", 175.08, 28], ["M9", 175.08, 32], ["M9", 199.08, 24], ["M9", 199.08, 28], ["M9", 199.08, 32],
+  ["M9", 223.08, 63], ["M9", 223.08, 67], ["M9", 231.08, 63], ["M9", 231.08, 67],
 ]
 
 # Clock-domain crossings
