@@ -110,6 +110,10 @@ Clocks and resets
 
 Each functional clock enters on its pin and passes one ``clock_mux`` beside the pin, which selects ``scan_clk`` while ``scan_mode`` is 1. The three trees are rooted at their pins: core_clk at the north centre, ft_clk on the south edge about a quarter of the way from the west end, st_clk about a quarter of the way from the east end. ``scan_clk`` enters beside ``core_clk``, so no mux is more than about 140 um from it. Each functional tree is budgeted at 250 ps of insertion at SS, under the limit of 350 ps, because in shift the scan clock's trunk to the tier muxes comes on top.
 
+Every clock port drives a buffer at its pin, and each mux stands beside its port's buffer. Without them the slow clock's port drove a long wire to a mux that the placer had put far from the pin, which cost about 60 ps. The macros' clock pins stay on the clock nets while the trees are built, so the tree builder balances them with their registers. Skew is counted from the earliest early arrival to the latest late one, so the 5 % derates take about 45 ps of the 80 ps at SS, and the tree builder's own bound is set to 30 ps. A tighter bound of 25 ps or 20 ps made the builder delay the scan trunk by another 80 ps, which put every tree over 350 ps in shift.
+
+In shift, each of the three trees is a clock domain of its own, and the 80 ps limit applies to each tree. Every scan chain lies within one tree (twelve in core, two in each tier), so no chain crosses between trees, and the spread across the three trees (about 100 ps) is left to hold timing, which sign-off checks in shift at every corner.
+
 Every staging macro takes its write clock from one tier's tree and its read clock from the other's, whose roots lie at opposite ends of the strip. Every macro input is launched from a falling-edge register in the macro's own channel. That gives half a period of hold margin against the macros' 50 ps hold time and leaves half a period for a short setup path.
 
 Large register groups (entry bitmaps and pages, held requests, FIFO words, staging registers) are clock gated through ``clock_gate``, whose test enable is ``scan_en``. The flow's SDC leaves ``scan_en`` and ``scan_mode`` free, so that placement, the clock tree and repair see the shift paths through the gated registers. Only the sign-off mode files hold them by case analysis.

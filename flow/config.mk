@@ -54,10 +54,12 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = 10
 
 # Clock trees from the three clock pins through their muxes, built of strong SLVT buffers so that
-# each functional tree stays near 250 ps at SS. Skew is bounded per domain below the specification's 80 ps.
+# each functional tree stays near 250 ps at SS. The tree builder's skew bound leaves out the 5 % derates,
+# which spread a tree's early and late arrivals by some 45 ps at SS, so it is set well below the
+# specification's 80 ps.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
-export CTS_MAX_SKEW = 60
-export PRE_CTS_TCL = $(FLOW_DIR)/cts_macros.tcl
+export CTS_MAX_SKEW = 30
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_ports.tcl
 
 # Port budgets follow the trees, so repair after the tree waits for the constraints to be read again
 # (cts_repair.tcl), under a name of our own because the flow clears SDC_FILE by then.

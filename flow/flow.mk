@@ -44,7 +44,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/rc.tcl flow/cts_macros.tcl flow/cts_repair.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/rc.tcl flow/cts_ports.tcl flow/cts_repair.tcl flow/clock_report.tcl
 	$(ORFS) do-cts
 
 # global and detailed routing, filler cells
