@@ -48,7 +48,9 @@ clock-tree:
 	MODE=func $(CLOCK_TREE); func=$$?; MODE=shift $(CLOCK_TREE); shift=$$?; [ $$func -eq 0 ] && [ $$shift -eq 0 ]
 
 clock-tree-case:
-	EXTRA_SDC=tests/cases/clock_late.sdc MODE=func $(CLOCK_TREE) | grep -q '^FAIL core_clk' && echo "clock tree case: caught"
+	EXTRA_SDC=tests/cases/clock_late.sdc MODE=func $(CLOCK_TREE) | grep -q '^FAIL core_clk' && echo "clock tree case: caught in func"
+	EXTRA_SDC=tests/cases/clock_late_shift.sdc MODE=shift $(CLOCK_TREE) | grep -c '^FAIL scan_clk on the' | grep -qx 3 \
+	  && echo "clock tree case: caught in shift"
 
 # a pseudo-random stream shifted through every scan chain of the routed netlist, and its bad input
 .PHONY: scan-shift scan-shift-case
