@@ -68,8 +68,10 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 SIGNOFF_CONFIG ?= signoff/pme_top.toml
 SIGNOFF_OUT ?= build/signoff/pme_top
 
+SIGNOFF_ARGS ?=
+
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) -D build=$(FLOW_BUILD) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) -D build=$(FLOW_BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # Each stage's database is also written as DEF, which OpenROAD and sign-off read.
 $(FLOW_RESULTS)/%.odb.def: $(FLOW_RESULTS)/%.odb
