@@ -37,3 +37,10 @@ Power
 =====
 
 The static IR-drop limit of 3 % per rail is this block's own share. The top must keep the drop of its own grid down to the block's pins within what remains of its budget, since the two add.
+
+The block is fed from supply bumps on its M9 straps: two rows over the standard cells, and a pad of each rail over every macro, where most of the current is drawn. The drop analysis feeds the block at exactly these points, which ``signoff/pme_top.toml`` lists under ``[power]``, so the top's bump map must put a bump over each of them.
+
+Views
+=====
+
+``make views`` writes the hand-off views of a routed layout into ``build/pme_top/views``: the GDS, an abstract LEF with its pins on M5 and its supply straps on M9, the flat netlist, SPEF for SS, TT and FF (one extraction, since the kit has one set of RC rules), a flat SDC for each mode, and a Liberty model for each mode and corner, each written in a session with that corner alone. ``make views-check`` compares them with each other and with the netlist. The staging and queue macros have no layout in the kit, so their cells in the GDS are empty, and their timing in the models rests on their typical-only views. The models leave out exceptions that name an end point (``-to``), which covers the crossing bounds, so a port whose path crosses clock domains may be timed too tightly there.

@@ -17,7 +17,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DHLx* DLL
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(abspath $(FLOW_BUILD)) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(ORFS_TOOL_ARGS)
 
-.PHONY: synth floorplan place cts route final gds signoff place-image flow-ci flow-ci-cases
+.PHONY: synth floorplan place cts route final gds signoff place-image final-image flow-ci flow-ci-cases
 
 # synthesis
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -82,6 +82,12 @@ place-image: $(FLOW_BUILD)/pme_top_placed.png
 
 $(FLOW_BUILD)/pme_top_placed.png: $(FLOW_RESULTS)/3_3_place_gp.odb.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ openroad -no_init -exit flow/image.tcl
+
+# picture of the routed layout, at 0.3 um a pixel to stay small
+final-image: $(FLOW_BUILD)/pme_top_routed.png
+
+$(FLOW_BUILD)/pme_top_routed.png: $(FLOW_RESULTS)/6_final.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.3 openroad -no_init -exit flow/image.tcl
 
 # CI: constraints, macros and supplies of the placed design
 flow-ci: place

@@ -8,4 +8,5 @@ read_lef $lef_dir/fakeregfile_128x64.lef
 read_lef $lef_dir/fakeram7_128x64.lef
 read_def $::env(DEF_FILE)
 # supply straps hidden, so that the cells show
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_FILE)
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.1}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_FILE)

@@ -118,11 +118,12 @@ modes = ["func"]
 reason = "asserted at the pin, released through reset_sync in each domain"
 
 # The last flop of each chain drives its scan_out, which the functional mode times against core_clk
-# although it carries data only in scan shift, when scan_clk clocks every chain.
+# although it carries data only in scan shift, when scan_clk clocks every chain. The names are the
+# last flops of chains 12 to 15 in the stitch's chain map (scan_chains.tsv), and change with it.
 [[crossing]]
 scheme = "other"
-from = ["u_ft_port.accepted[4]", "u_st_fifo.u_write_pointer_sync.stage2[1]", "u_st_port.outgoing_data[126]",
-        "u_stage_s2f.read_row[1]"]
+from = ["u_ft_port.cmd_tag[8]", "u_ft_fifo.u_write_pointer_sync.stage2[2]", "u_st_port.outgoing_data[105]",
+        "u_st_fifo.u_write_pointer_sync.stage2[1]"]
 to = ["scan_out"]
 reason = "chain ends in the tier domains; scan_out is read only in scan shift"
 
