@@ -1,6 +1,7 @@
 # Layout flow from synthesis to GDS, run from the project root
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 FLOW_BUILD ?= build/pme_top
 FLOW_THREADS ?= 8
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
