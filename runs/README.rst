@@ -2,7 +2,12 @@
 Runs
 ====
 
-Each row is a run that decided something. Up to run 3, timing is the slow corner (SS) after global placement with placement parasitics, ideal clocks, 5 % derates and the specification's uncertainty, read from the placed DEF by ``scripts/place_timing.tcl`` with ``constraints/func.sdc``; hold, routing overflow and DRC are not reached there. Run 4 is the sign-off command's whole run on the routed layout (extracted parasitics, propagated clocks), and its hold figure is the worst over modes and corners. Cells are instances after global placement without well taps. Records of the runs are in the files named in the first column.
+Each row is a run that decided something. Up to run 3, timing is the slow corner (SS) after global placement with placement parasitics, ideal clocks, 5 % derates and the specification's uncertainty, read from the placed DEF by ``scripts/place_timing.tcl`` with ``constraints/func.sdc``; hold, routing overflow and DRC are not reached there. Runs 4 and 7 are the sign-off command's whole runs on the routed layout (extracted parasitics, propagated clocks), and run 6 is its slack, clocks, electrical, routing and IR checks alone; their WNS is the worst setup slack at SS in func, and hold the worst over modes and corners. Cells are instances after global placement without well taps. Records of the runs are in the files named in the first column. ``signoff.csv`` is written by the sign-off command's ``--record`` option, last by the second reading of run 7.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 5ff4bd3, the last commit that changed ``rtl/``, with ``SWAP_ENTRIES`` = 16. At the starting utilization of 53 % (53.94 % on the scan-swapped netlist) the floorplan gives a die of 274.212 x 71.280 um and a core of 272.052 x 66.960 um (18,217 um2), from (1.080, 2.160) to (273.132, 69.120) um. Synthesis gives 38,182 cells and 11,427 registers, and the routed layout of run 7 has 48,465 placed cells (7,758 um2) besides fill and taps, and ten macros (2,969 um2). Later RTL changes need a reason from a report, a review or a failing test, and go into this table with it.
 
 .. list-table::
    :header-rows: 1
@@ -61,3 +66,21 @@ Each row is a run that decided something. Up to run 3, timing is the slow corner
      - not read
      - 0 (router); deck not run
      - not counted
+   * - `third_pass <third_pass.rst>`_
+     - 5ff4bd3, flow between 35c7f5a and 0ba1ceb
+     - GDS, sign-off's slack, clocks, electrical, routing and IR checks
+     - +43.6 (worst of all clocks, SS)
+     - 0
+     - +7.5
+     - not read
+     - 0 (router); deck not run
+     - not counted
+   * - `final_pass <final_pass.rst>`_
+     - 5ff4bd3, flow of d291ec1
+     - GDS and the whole sign-off run; RTL frozen
+     - +56.4 (worst of all clocks, SS)
+     - 0
+     - +8.9 (FF)
+     - not read
+     - 0 (router), 0 (deck)
+     - 48,465 / 7,758 after routing
