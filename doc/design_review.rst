@@ -96,8 +96,8 @@ The plan was reviewed before design work, and again later from the requirements 
    * - 17
      - Hold repair on the 584 functional inputs, with a minimum input delay of 0 ns counted from the clock pin, would take about 7 % of the cell area.
      - low
-     - None in the design. Port budgets count from the mean clock arrival at the port registers, so an input needs only hold time, skew and uncertainty, not the insertion delay. The first routed run had 6,036 hold buffers in all, 6.6 % of the cell area, under the 8 % limit; that run's routing was not clean, so the figure stands until the final run.
-     - hold-buffer share on the routed database (``make cell-shares`` on run ``first_pass``)
+     - None in the design. Port budgets count from the mean clock arrival at the port registers, so an input needs only hold time, skew and uncertainty, not the insertion delay. The first routed run had 6,036 hold buffers in all, 6.6 % of the cell area, and the final run 4,234, 4.37 %, under the 8 % limit.
+     - hold-buffer share on the routed database (``make cell-shares`` on runs ``first_pass`` and ``final_pass``)
    * - 18
      - A push into a full descriptor queue had no defined outcome, and there is no read path to see it.
      - medium
