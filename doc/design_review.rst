@@ -27,7 +27,7 @@ The plan was reviewed before design work, and again later from the requirements 
      - Host traffic of one fast request per core cycle exceeds what the fast tier drains, every freed slot is promised to the host, and the swap never progresses.
      - high
      - A sequencer refused a slot holds ``host_req_ready`` low from the next cycle until it gets one. The pipeline model shows that, with the hold acting in the cycle of the refusal, the sequencer misses at most four slots in a row (one in five, not the plan's one in four); acting from the register, for timing, can add one more.
-     - pipeline model (slot bound); ``test=random`` with saturating traffic to one tier during a swap, with a bound on its completion
+     - pipeline model (slot bound); ``test=scan`` with a request every cycle to each tier during a swap in scan capture, with a bound of 450 cycles on its completion; fault ``tests/faults/host_ignores_starved_sequencer.patch``
    * - 4
      - With slow reads late, the slow write of a line of the second of two back-to-back swaps enters the slow FIFO before the slow read of the same line, so the read returns the cold data and the hot line is lost.
      - high
@@ -87,7 +87,7 @@ The plan was reviewed before design work, and again later from the requirements 
      - A core reset clears the FIFO write pointer while the tier side has not yet seen the reset state, so it issues a stale command from the FIFO. Zero-delay simulation does not show it.
      - high
      - The core reset state crosses first, and the write pointers are cleared six core cycles later. Each tier side likewise clears what crosses out of it six of its cycles after its own reset.
-     - ``test=reset_core``; the ordering argument in the plan (Clocks and resets)
+     - the reset lag bench (``test=reset_lag`` and ``test=reset_core`` with the core reset reaching each tier side three of its cycles late); the ordering argument in the plan (Clocks and resets); fault ``tests/faults/core_reset_clears_pointers_at_once.patch``
    * - 16
      - One request every few cycles to a committed line keeps a held request in flight, so the DONE update never rises.
      - medium
@@ -107,10 +107,12 @@ The plan was reviewed before design work, and again later from the requirements 
 Faults
 ======
 
-Nine rows are also planted as faults for the sign-off command's faults check (``[[fault]]`` in ``signoff/pme_top.toml``): each patch in ``tests/faults/`` puts back the old plan's behaviour in the RTL, and the bench must fail on it. All nine were caught when they were written, and the table below gives the run that catches each first. Two high rows have no fault, because a faithful patch passed the whole bench:
+Eleven rows are also planted as faults for the sign-off command's faults check (``[[fault]]`` in ``signoff/pme_top.toml``). Each patch in ``tests/faults/`` puts back the old plan's behaviour in the RTL, and the bench must fail on it. All eleven were caught when they were written, and the table below gives the run that catches each first.
 
-- Row 3. Without the hold of ``host_req_ready`` after a refused slot, the saturating-traffic swaps of ``test=random`` still reported after 256 to 263 core cycles (243 to 250 with it, bound 1,500). The hold does engage in these runs, but the bench's traffic does not starve the sequencer without it, so the bench does not show this row's case.
-- Row 15. A core reset that clears the FIFO write pointers at once passed, as the row itself says: in zero-delay simulation both domains see the reset in the same instant. The ordering argument in the plan stands alone for this row.
+Rows 3 and 15 had no fault at first, because a faithful patch passed the whole bench.
+
+- Row 3. Without the hold of ``host_req_ready`` after a refused slot, the saturating-traffic swaps of ``test=random`` still reported after 256 to 263 core cycles (242 to 250 with it, bound 1,500). With the functional clocks the fast tier takes at most 0.8 commands a core cycle, so a request every cycle fills its FIFO and ``host_req_ready`` must fall. The ready register keeps a slot for the request in C3 or the sequencer's command, so once the pipeline has emptied the sequencer takes every slot that frees, and the host waits instead. A probe that counted refused slots (not part of the bench) saw at most 18 missed slots in a row in these runs without the hold and 5 with it. The sequencer is starved when its tier takes commands as fast as the host sends them, which the bench gets in scan capture, where one clock runs all three domains. ``test=scan`` now runs a swap under a request every cycle to each tier there. Without the hold neither swap is reported while the stream lasts (950 cycles), and with it both report after 178 cycles, against a bound of 450.
+- Row 15. In zero-delay simulation the core reset reaches the core side and the tier sides in the same instant, so a core reset that clears the FIFO write pointers at once passes ``pme_tb``. The reset lag bench (Testbench, Reset lag bench) holds each tier side's copy of the core reset inactive for three of its cycles after the pin falls, and it fails on the fault while the design passes. Its lags are larger than the 1.0 ns that the constraints allow from the reset pin to the synchronizers, so it shows the margin of the reset order rather than a case that the layout can produce. In a sweep of the lag from 0 to 7 tier cycles, the design passed with up to five, and the fault's ``reset_lag`` runs failed from two. The bench reaches inside the design, which sign-off's own bench may not do, so the fault names it as its command.
 
 Row 5's fault is caught only by ``test=entries``, not by ``test=directed`` that the row names. Rows 1, 2, 4 and 13 are caught first by RTL assertions; with every assertion removed, the testbench's own checks still caught all four (row 1's first catch is ``reported_entry_free_of_holds``, not the freed-entry assertion the row names).
 
@@ -126,6 +128,9 @@ Row 5's fault is caught only by ``test=entries``, not by ``test=directed`` that 
    * - 2
      - ``engine_takes_reserved_slot``
      - workload, random, entries: assertion ``ready_slot_exists``
+   * - 3
+     - ``host_ignores_starved_sequencer``
+     - scan: the swap under a request every cycle to ft not reported within the bound
    * - 4
      - ``write_before_own_read``
      - eight runs: a write launched before its own read left the FIFO
@@ -147,3 +152,6 @@ Row 5's fault is caught only by ``test=entries``, not by ``test=directed`` that 
    * - 14
      - ``abort_forgets_commits``
      - reset_ft, reset_st, entries: a request sent to the old location
+   * - 15
+     - ``core_reset_clears_pointers_at_once``
+     - reset lag bench, all three runs: old host commands offered after a core reset (reset_lag on both tiers), an engine read out of order (reset_core on st)

@@ -162,3 +162,12 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/abort_forgets_commits.patch"   # row 14
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/host_ignores_starved_sequencer.patch"   # row 3
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/core_reset_clears_pointers_at_once.patch"   # row 15
+command = "bash tb/reset_lag.sh"
+says = "BENCH FAIL"

@@ -34,7 +34,11 @@ package bench_pkg;
   int rd_gap_pct         [2];
   int rd_line_limit      [2];
 
+  // time by which a core reset reaches each tier side late, set by the reset lag bench alone
+  real core_reset_lag_ns [2];
+
   // controller state seen by the test
+  int commands_offered   [2];
   int rd_lines_returned  [2];
   int waiting_writes     [2];
   int orphan_lines       [2];

@@ -137,6 +137,11 @@ package pme_ref_pkg;
       return tier == 1 ? "st_cmd" : "ft_cmd";
     endfunction
 
+    // a tier port may still offer a new command this long after the core reset pin falls
+    function realtime core_reset_reach_ns(int tier);
+      return core_reset_ns + core_reset_lag_ns[tier] + 4.0 * tier_period[tier] + 0.01;
+    endfunction
+
     // ---------------------------------------------------------------
     // mapping and values
 
@@ -297,7 +302,7 @@ package pme_ref_pkg;
       if (requests.exists(tag))
         return requests[tag];
       if (stale.exists(tag)) begin
-        if (offer_ns > core_reset_ns + 4.0 * tier_period[tier] + 0.01)
+        if (offer_ns > core_reset_reach_ns(tier))
           fail(port, $sformatf("command of tag %h, taken before the core reset at %0.3f ns, offered at %0.3f ns",
                                tag, core_reset_ns, offer_ns));
         return stale[tag];
@@ -449,7 +454,7 @@ package pme_ref_pkg;
                              write ? "write" : "read", address, page));
         return -1;
       end
-      if (record.generation != generation && offer_ns > core_reset_ns + 4.0 * tier_period[tier] + 0.01)
+      if (record.generation != generation && offer_ns > core_reset_reach_ns(tier))
         fail(port, $sformatf("engine %s of %h offered at %0.3f ns, after the core reset at %0.3f ns",
                              write ? "write" : "read", address, offer_ns, core_reset_ns));
       if (record.live_at_reset && offer_ns > record.reset_ns + 10.0 * tier_period[tier])

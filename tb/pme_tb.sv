@@ -426,6 +426,7 @@ module pme_tb;
     host_defaults();
     controller_defaults();
     for (int tier = 0; tier < 2; tier++) begin
+      commands_offered[tier] = 0;
       rd_lines_returned[tier] = 0;
       waiting_writes[tier] = 0;
       orphan_lines[tier] = 0;

@@ -11,6 +11,10 @@ package pme_test_pkg;
   // request stream to a committed line of the swap
   localparam int STREAM_BOUND = 1500;
 
+  // the same for a swap under a request every cycle to one tier in scan
+  // capture, where only the sequencer's hold of host_req_ready opens a slot
+  localparam int SCAN_STREAM_BOUND = 450;
+
   `define WAIT_UNTIL(condition, cycles, what) \
     begin \
       int waited = 0; \
@@ -317,7 +321,7 @@ package pme_test_pkg;
     endtask
 
     // a request every cycle to one tier while a swap runs
-    task saturate_tier(int tier);
+    task saturate_tier(int tier, int bound);
       bit [39:0] slow;
       bit [39:0] fast;
       bit [39:0] pages [$];
@@ -336,11 +340,12 @@ package pme_test_pkg;
       write_pct = 50;
       push_swap(slow, fast, id);
       start_ns = $realtime;
-      wait_report(id, STREAM_BOUND + 500);
+      wait_report(id, bound + 500);
       elapsed = int'(($realtime - start_ns) / core_period);
-      model.check(model.swaps[id].reported && elapsed <= STREAM_BOUND, "remap",
-                  $sformatf("swap under saturating traffic to %s reported after %0d core cycles, bound %0d",
-                            tier == 1 ? "st" : "ft", elapsed, STREAM_BOUND));
+      model.check(model.swaps[id].reported && elapsed <= bound, "remap",
+                  $sformatf("swap under saturating traffic to %s %s after %0d core cycles, bound %0d",
+                            tier == 1 ? "st" : "ft", model.swaps[id].reported ? "reported" : "not reported",
+                            elapsed, bound));
       $display("[%0.3f ns] saturating traffic to %s: update after %0d core cycles", $realtime, tier == 1 ? "st" : "ft",
                elapsed);
       drain();
@@ -374,7 +379,7 @@ package pme_test_pkg;
       valid_gap_pct = $urandom_range(20);
       run_swaps(10, 3, 10, 3);
       drain();
-      saturate_tier($urandom_range(1));
+      saturate_tier($urandom_range(1), STREAM_BOUND);
       foreach (work_pages[i])
         scrub(work_pages[i]);
       drain();
@@ -604,6 +609,61 @@ package pme_test_pkg;
         reset_owed_beat(domain);
         reset_held_write(domain);
       end
+    endtask
+
+    // Core resets with one command FIFO drained after a swap under traffic, so
+    // that its pointers stand away from zero and its port has nothing to
+    // offer. The other tier is stalled with its FIFO full, which holds
+    // host_req_ready at 0 across the reset edge. Then the core reset in
+    // mid-traffic. The reset lag bench runs this with the core reset reaching
+    // the tier sides late.
+    task test_reset_lag();
+      moderate_backpressure();
+      set_enable(1);
+      for (int round = 0; round < 4; round++) begin
+        int stalled = round % 2;
+        int drained = 1 - stalled;
+        bit [39:0] slow;
+        bit [39:0] fast;
+        bit [39:0] pages [$];
+        int id;
+        int offered;
+        traffic_pct = 50;
+        write_pct = 50;
+        focus_pct = 50;
+        pick_pair(slow, fast);
+        push_swap(slow, fast, id);
+        wait_report(id);
+        drain();
+
+        // move the drained FIFO's pointers by a different count each round
+        pages = drained == 1 ? slow_pages : fast_pages;
+        for (int index = 0; index <= round * 3; index++)
+          read_line({model.logical_page(pages[$urandom_range(pages.size() - 1)]), 6'($urandom_range(63))});
+        drain();
+
+        cmd_force_low[stalled] = 1;
+        pages = stalled == 1 ? slow_pages : fast_pages;
+        for (int index = 0; index < 40; index++)
+          read_line({model.logical_page(pages[$urandom_range(pages.size() - 1)]), 6'($urandom_range(63))});
+        wait_core(200);
+        model.check(host_queue.size() > 0 && !host_ready_seen, "host_req",
+                    $sformatf("host_req_ready is 1 with the %s port stalled", stalled == 1 ? "st" : "ft"));
+        offered = commands_offered[drained];
+        reset_domain(0, 20);
+        host_queue.delete();
+        drop_offer = 1;
+        wait_core(40);
+        model.check(commands_offered[drained] == offered, drained == 1 ? "st_cmd" : "ft_cmd",
+                    $sformatf("%0d commands offered after a core reset with the FIFO drained",
+                              commands_offered[drained] - offered));
+        cmd_force_low[stalled] = 0;
+        drain();
+        check_controllers_quiet("after a core reset with a drained FIFO");
+        set_enable(1);
+      end
+      checked_swap("after core resets with drained FIFOs");
+      reset_mid_traffic(0);
     endtask
 
     task test_directed();
@@ -1125,6 +1185,13 @@ package pme_test_pkg;
       // a swap under traffic, then its pages read back
       traffic_pct = 40;
       checked_swap("in scan capture");
+
+      // a swap under a request every cycle to each tier in turn, then every working page read back
+      saturate_tier(0, SCAN_STREAM_BOUND);
+      saturate_tier(1, SCAN_STREAM_BOUND);
+      foreach (work_pages[i])
+        scrub(work_pages[i]);
+      drain();
       check_controllers_quiet("in scan capture");
     endtask
 
@@ -1140,6 +1207,7 @@ package pme_test_pkg;
         "reset_core": test_reset(0);
         "reset_ft": test_reset(1);
         "reset_st": test_reset(2);
+        "reset_lag": test_reset_lag();
         "directed": test_directed();
         "entries": test_entries();
         "scan": test_scan();

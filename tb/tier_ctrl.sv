@@ -199,7 +199,8 @@ module tier_ctrl #(
     taken = cmd_valid === 1'b1 && cmd_ready;
     if (cmd_valid === 1'b1 && !(last_valid && !last_taken)) begin
       offer_ns = $realtime;
-      if (!core_rst_n && $realtime > model.core_reset_ns + 4.0 * tier_period[TIER] + 0.01)
+      commands_offered[TIER]++;
+      if (!core_rst_n && $realtime > model.core_reset_reach_ns(TIER))
         model.fail(cmd_port, $sformatf("new command %h offered during the core reset", cmd_addr));
       if (cmd_host === 1'b1)
         model.host_offer(TIER, cmd_addr, cmd_write, cmd_tag, offer_ns);
