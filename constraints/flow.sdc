@@ -12,7 +12,7 @@ source /opt/signoff/sdc.tcl
 source constraints/host.sdc
 source constraints/fast_tier.sdc
 source constraints/slow_tier.sdc
-source constraints/scan_ports_flow.sdc
+source constraints/scan_ports_func.sdc
 source constraints/scan_ports.sdc
 source constraints/resets.sdc
 source constraints/crossings.sdc

@@ -39,7 +39,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export SCAN_CHAIN_MAX_FLOPS = 1000
 
-# Routing layers: signals on M1 to M7 (M1 inside the cells), M8 and M9 kept for supplies
+# Spare cells, laid once the placement is known and outside the scan chains
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+
+# Routing layers: signals on M2 to M7, M8 and M9 kept for supplies
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -49,9 +52,13 @@ export PLACE_DENSITY = 0.62
 # Port buffers in RVT, since SLVT is kept for timing repair
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 
-# Hold repair margin in ps, a little over the sign-off reading because the flow estimates wires that
-# sign-off extracts
-export HOLD_SLACK_MARGIN = 10
+# Hold repair margin in ps. Sign-off read FF hold 3.6 ps below the flow's margin of 10 ps in run 8,
+# and the release aims at 10 ps at sign-off.
+export HOLD_SLACK_MARGIN = 16
+
+# Setup repair margin in ps. The release aims at 3 % of each period at sign-off (30 ps for core_clk),
+# and sign-off read the worst core path some 10 ps below the flow's estimate in a trial.
+export SETUP_SLACK_MARGIN = 40
 
 # Clock trees from the three clock pins through their muxes, built of strong SLVT buffers so that
 # each functional tree stays near 250 ps at SS. The tree builder's skew bound leaves out the 5 % derates,
@@ -66,6 +73,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_ports.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export LAYOUT_SDC_FILE = $(SDC_FILE)
+
+# Global routing keeps a tenth of M6 and M7 in reserve and a quarter of the lower layers.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_reserve.tcl
 
 # Global routing goes on past overflow that it can't clear, so that detailed routing and sign-off
 # show where it stays.

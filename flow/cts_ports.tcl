@@ -28,6 +28,10 @@ foreach clock {core_clk ft_clk st_clk scan_clk} {
   set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 4 * $width)}]
   set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 270)}]
   set y [expr {$y - ($y - [$core yMin]) % 270}]
+  # scan_clk's pin is next to core_clk's, whose buffer and mux take the top row there.
+  if {$clock eq "scan_clk"} {
+    set y [expr {$y - 270}]
+  }
   $port_buffer setLocation $x $y
   $port_buffer setPlacementStatus PLACED
 
@@ -47,4 +51,5 @@ foreach clock {core_clk ft_clk st_clk scan_clk} {
   }
   puts "clock ports: $clock buffered by [[$port_buffer getMaster] getName], [llength $port_loads] pins[expr {[llength $muxes] ? ", mux [[lindex $muxes 0] getName] beside it" : ""}]"
 }
+
 global_connect

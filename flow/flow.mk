@@ -18,7 +18,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DHLx* DLL
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(abspath $(FLOW_BUILD)) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(ORFS_TOOL_ARGS)
 
-.PHONY: synth floorplan place cts route final gds signoff place-image final-image flow-ci flow-ci-cases
+.PHONY: synth floorplan place cts grt route final gds signoff place-image final-image flow-ci flow-ci-cases
 
 # synthesis
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -36,7 +36,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/config.mk flow
 # global placement
 place: $(FLOW_RESULTS)/3_3_place_gp.odb.def
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/spares.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # repair and detailed placement, then the clock trees with repair at both corners
@@ -51,8 +51,13 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/rc.tcl flow/cts_port
 # global and detailed routing, filler cells, then the late clock-gate branches moved up their trees
 route: $(FLOW_RESULTS)/5_route.odb
 
-$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/4_cts.odb
-	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/grt_reserve.tcl
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/clock_eco.tcl
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/clock_eco.tcl) RUN_LOG_NAME_STEM=5_4_clock_eco

@@ -39,7 +39,6 @@ proc on_grid {x} {
 # the west half, next to its writer, and the slow-to-fast buffer the east half.
 set staging_master [[ord::get_db] findMaster fakeregfile_128x64]
 set staging_width [expr {double([$staging_master getWidth]) / $dbu}]
-set staging_height [expr {double([$staging_master getHeight]) / $dbu}]
 set channel [on_grid 15.28]
 set pair_width [expr {2 * $staging_width + $channel}]
 
@@ -137,7 +136,6 @@ set row_left [expr {$row_left + [best_shift [expr {$row_left + $staging_width}] 
 # further on, that of the next pair's mirrored one, so its shift is chosen for both. The last channel
 # is scored the same way, with no pair after it.
 set start $row_left
-set ::macro_channels {}
 set pair 0
 foreach {west east} [concat [lsort -dictionary $f2s] [lsort -dictionary $s2f]] {
   set edge [expr {$start + $staging_width}]
@@ -146,7 +144,6 @@ foreach {west east} [concat [lsort -dictionary $f2s] [lsort -dictionary $s2f]] {
   set width [expr {$channel + [best_shift $upright_edge $upright_phase $next_edge $mirrored_phase]}]
   place_macro -macro_name $west -location [list $start $core_bottom] -orientation MY -exact
   place_macro -macro_name $east -location [list [expr {$start + $staging_width + $width}] $core_bottom] -orientation R0 -exact
-  lappend ::macro_channels [list [expr {$start + $staging_width}] $core_bottom [expr {$start + $staging_width + $width}] [expr {$core_bottom + $staging_height}]]
   puts [format "macros: pair %d from x %.3f um, channel %.3f um, pin edges %.3f and %.3f um off the 0.048 um grid" $pair $start $width \
     [expr {fmod($edge, 0.048)}] [expr {fmod($edge + $width, 0.048)}]]
   set start [expr {$start + 2 * $staging_width + $width}]
@@ -167,4 +164,3 @@ set y [expr {$core_top - $queue_height}]
 lassign [lsort -dictionary $queue] first second
 place_macro -macro_name $first -location [list $queue_west $y] -orientation R0 -exact
 place_macro -macro_name $second -location [list $queue_east $y] -orientation R0 -exact
-lappend ::macro_channels [list [expr {$queue_west + $queue_width}] $y $queue_east $core_top]

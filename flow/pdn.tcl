@@ -22,8 +22,11 @@ add_pdn_ring -grid core -layers {M8 M9} -widths {0.45 0.3} -spacings {0.2 0.2} -
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The kit's default via arrays break the cut spacing of V6 and V8, so the pitch of the cuts is set.
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
+# Over the macro row M6 is the only horizontal signal layer, and a stack's M6 pad as wide as the
+# strap took a quarter of its tracks at every strap, so the pads on M6 keep the minimum width on the
+# track grid. The rails' stacks carry little current each.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2 -ongrid {M6} -min_width_layers {M6}
 
 # Macros: their supply pins are M4 bars across the whole macro, reached from the M9 straps above.
 define_pdn_grid -name macros -macro -cells {fakeregfile_128x64 fakeram7_128x64} -voltage_domains CORE
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114 -max_columns 2
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114 -max_columns 2 -ongrid {M6} -min_width_layers {M6}
