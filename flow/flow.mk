@@ -179,8 +179,9 @@ check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb.def
 
 # Each case damages one target of the placed design (tests/cases/floorplan_bad_inputs.tcl) and must
 # make the check print FAIL for that target.
-FLOORPLAN_CASES ?= utilization aspect_ratio keepouts pins_fast_tier staging_macros queue_macros \
-  scan_lockups scan_heads scan_chain_length scan_stage1 scan_enable_tree scan_map supply_layers signal_layers
+FLOORPLAN_CASES ?= utilization aspect_ratio halo_rows halo_cells channels_open pins_fast_tier staging_macros \
+  queue_macros scan_lockups scan_heads scan_chain_length scan_stage1 scan_enable_tree scan_map spare_names \
+  spare_domains spare_ties spare_outputs spare_scan spare_area supply_layers signal_layers
 CASES_DIR = $(FLOW_BUILD)/floorplan_cases
 
 check-floorplan-cases: $(FLOW_RESULTS)/3_3_place_gp.odb.def

@@ -29,6 +29,10 @@ proc microns {value} {
   return [expr {$value / $::dbu}]
 }
 
+proc master_of {inst} {
+  return [[$inst getMaster] getName]
+}
+
 set core [$block getCoreArea]
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
@@ -51,14 +55,19 @@ close $file
 # Utilization at the floorplan
 
 # The start figure counts the cells of the scan-swapped netlist and the macros. Cells that the
-# layout added later (taps, port and repair buffers, lockup latches) are recognised by name and left out.
-set added_pattern {^(TAP_|PHY_|input[0-9]+$|output[0-9]+$|rebuffer[0-9]+$|split[0-9]+$|wire[0-9]+$|max_cap[0-9]+$|max_length[0-9]+$|fanout[0-9]+$|clone[0-9]+$|place[0-9]+$|scan_lockup_)}
+# layout added later (taps, port and repair buffers, lockup latches, spare cells) are recognised by
+# name and left out.
+set added_pattern {^(TAP_|PHY_|input[0-9]+$|output[0-9]+$|rebuffer[0-9]+$|split[0-9]+$|wire[0-9]+$|max_cap[0-9]+$|max_length[0-9]+$|fanout[0-9]+$|clone[0-9]+$|place[0-9]+$|scan_lockup_|spare_)}
 set start_area 0.0
 set added_area 0.0
 set added_count 0
+set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
   if {![$master isBlock] && [regexp $added_pattern [$inst getName]]} {
     set added_area [expr {$added_area + $area}]
     incr added_count
@@ -173,7 +182,92 @@ foreach inst $queue {
 report queue_macros [expr {![llength $problems]}] \
   [expr {[llength $problems] ? [join $problems "; "] : "2 macros on the north edge east of the centre, pins facing west to the core logic"}]
 
-# Keep-outs: every channel in front of macro pins is covered by placement blockages
+# Macro halos
+
+proc box_corners {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc overlaps {first second} {
+  lassign $first x1 y1 x2 y2
+  lassign $second u1 v1 u2 v2
+  return [expr {min($x2, $u2) > max($x1, $u1) && min($y2, $v2) > max($y1, $v1)}]
+}
+
+set halo_problems {}
+set halo_size {}
+foreach key {MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
+  if {[dict exists $settings $key] && [string is double -strict [dict get $settings $key]]} {
+    lappend halo_size [expr {round([dict get $settings $key] * $dbu)}]
+  } else {
+    lappend halo_size 0
+    lappend halo_problems "$key not set"
+  }
+}
+lassign $halo_size halo_x halo_y
+set macros [concat $staging $queue]
+set halos {}
+foreach inst $macros {
+  lassign [box_corners [$inst getBBox]] x1 y1 x2 y2
+  lappend halos [$inst getName] [list [expr {$x1 - $halo_x}] [expr {$y1 - $halo_y}] [expr {$x2 + $halo_x}] [expr {$y2 + $halo_y}]]
+}
+
+# The rows stop short of every macro by the halo, and only that keeps cells out of it. Global
+# placement still leaves cells over the halos, which legalization moves onto the rows, so here the
+# rows and the fixed cells (end caps and taps) are held to the halos and the movable cells are not.
+set problems $halo_problems
+set side_gap 1e9
+set end_gap 1e9
+foreach row [$block getRows] {
+  set row_box [box_corners [$row getBBox]]
+  lassign $row_box x1 y1 x2 y2
+  foreach {name halo} $halos {
+    if {[overlaps $row_box $halo]} {
+      lappend problems [format "row %s from x %.3f to %.3f um enters the halo of %s" [$row getName] [microns $x1] [microns $x2] $name]
+    }
+  }
+  foreach inst $macros {
+    lassign [box_corners [$inst getBBox]] u1 v1 u2 v2
+    if {$y2 > $v1 && $y1 < $v2} {
+      set side_gap [expr {min($side_gap, max($u1 - $x2, $x1 - $u2, 0))}]
+    }
+    if {$x2 > $u1 && $x1 < $u2} {
+      set end_gap [expr {min($end_gap, max($v1 - $y2, $y1 - $v2, 0))}]
+    }
+  }
+}
+report halo_rows [expr {[llength $macros] && ![llength $problems]}] \
+  [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : [format "rows stop %.3f um beside and %.3f um above or below the %d macros, outside their halos of %.3f x %.3f um" \
+    [microns $side_gap] [microns $end_gap] [llength $macros] [microns $halo_x] [microns $halo_y]]}]
+
+set problems $halo_problems
+set row_ends 0
+set movable [dict create]
+set reach [expr {round(0.5 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [box_corners [$inst getBBox]]
+  set beside 0
+  foreach {name halo} $halos {
+    lassign $halo u1 v1 u2 v2
+    if {[overlaps $box $halo]} {
+      if {[$inst isFixed]} {
+        lappend problems "fixed [$inst getName] ([master_of $inst]) in the halo of $name"
+      } else {
+        dict set movable [$inst getName] 1
+      }
+    } elseif {[overlaps $box [list [expr {$u1 - $reach}] $v1 [expr {$u2 + $reach}] $v2]]} {
+      set beside 1
+    }
+  }
+  if {$beside && [$inst isFixed]} {
+    incr row_ends
+  }
+}
+report halo_cells [expr {[llength $macros] && ![llength $problems]}] \
+  [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "no fixed cell in a halo ($row_ends fixed cells at the row ends within 0.5 um beside one), [dict size $movable] movable cells over a halo left to legalization"}]
+
+# Channels: open to the placer, so no placement blockage over any of them
 set queue_sorted [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $queue]
 for {set index 0} {$index + 1 < [llength $queue_sorted]} {incr index} {
   set west [lindex $queue_sorted $index]
@@ -182,23 +276,16 @@ for {set index 0} {$index + 1 < [llength $queue_sorted]} {incr index} {
 }
 set problems {}
 foreach channel $channels {
-  lassign $channel x1 y1 x2 y2
-  set channel_area [expr {double($x2 - $x1) * ($y2 - $y1)}]
-  set covered 0.0
   foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    set width [expr {min($x2, [$box xMax]) - max($x1, [$box xMin])}]
-    set height [expr {min($y2, [$box yMax]) - max($y1, [$box yMin])}]
-    if {$width > 0 && $height > 0} {
-      set covered [expr {$covered + double($width) * $height}]
+    set box [box_corners [$blockage getBBox]]
+    if {[overlaps $channel $box]} {
+      lappend problems [format "placement blockage (%.2f %.2f %.2f %.2f, density %g %%) over the channel at x %.2f um" \
+        {*}[lmap value $box {microns $value}] [$blockage getMaxDensity] [microns [lindex $channel 0]]]
     }
   }
-  if {$covered < 0.9 * $channel_area} {
-    lappend problems [format "channel at x %.2f um is %.0f %% covered" [microns $x1] [expr {100 * $covered / $channel_area}]]
-  }
 }
-report keepouts [expr {[llength $channels] && ![llength $problems]}] \
-  [expr {[llength $problems] ? [join $problems "; "] : "[llength $channels] macro channels covered by placement blockages"}]
+report channels_open [expr {[llength $channels] && ![llength $problems]}] \
+  [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "[llength $channels] macro channels free of placement blockages ([llength [$block getBlockages]] in the block)"}]
 
 # Pins
 
@@ -251,10 +338,6 @@ foreach bterm [$block getBTerms] {
 report pins_all [expr {$pin_count == $signal_pins}] "$pin_count of $signal_pins signal pins in a group"
 
 # Scan chains
-
-proc master_of {inst} {
-  return [[$inst getMaster] getName]
-}
 
 # clock domain: the functional clock port behind the clock gates and muxes
 proc clock_domain {net} {
@@ -452,12 +535,16 @@ report scan_stage1 [expr {![llength $stage1_problems]}] \
 
 # Chain map for the shift simulation: the same order as traced
 set problems {}
+set mapped [dict create]
+set map_read 0
 if {[info exists ::env(SCAN_MAP)] && [file exists $::env(SCAN_MAP)]} {
+  set map_read 1
   set file [open $::env(SCAN_MAP)]
   gets $file
   set rows 0
   while {[gets $file line] >= 0} {
     lassign [split $line "\t"] chain position name
+    dict set mapped $name "chain $chain position $position"
     set traced [lindex $chain_lists $chain $position 1]
     if {$traced eq "" || [$traced getName] ne $name} {
       lappend problems "chain $chain position $position is $name in the map"
@@ -514,6 +601,140 @@ report scan_enable_tree [expr {$enable_loads == $enable_pins && !$inverted_loads
   "$enable_loads of $enable_pins scan enables on scan_en ($inverted_loads inverted), largest fanout in its tree $largest (at most 64)"
 
 puts "  scan chains by domain: [join [lmap {domain count} $chain_summary {string cat "$domain $count"}] {, }]"
+
+# Spare cells
+
+proc spare_group {name} {
+  return [expr {[regexp {^(spare_[a-z]+_[0-9]+)_} $name -> group] ? $group : ""}]
+}
+
+set spares {}
+set ties [dict create]
+set tie_problems {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  lappend spares $inst
+  if {![string match *_tie $name]} continue
+  set group [spare_group $name]
+  set output [$inst findITerm L]
+  if {![string match TIELO* [master_of $inst]] || $output eq "NULL"} {
+    lappend tie_problems "$name is [master_of $inst], not a low tie cell"
+  } elseif {[$output getNet] eq "NULL" || [[$output getNet] getName] ne "${group}_low"} {
+    lappend tie_problems "$name does not drive ${group}_low"
+  } else {
+    dict set ties ${group}_low $name
+  }
+}
+set spare_gates [lmap inst $spares {expr {[string match *_tie [$inst getName]] ? [continue] : $inst}}]
+set no_spares [expr {[llength $spare_gates] ? {} : [list "no spare cell in the block"]}]
+
+# names
+set spare_pattern {^spare_(core|ft|st)_([0-9][0-9])_(tie|(inv|buf|nand|nor|aoi|mux|flop)_[0-9]+)$}
+set problems $no_spares
+set groups [dict create]
+foreach inst $spares {
+  if {[regexp $spare_pattern [$inst getName] -> domain number]} {
+    dict set groups spare_${domain}_$number $domain
+  } else {
+    lappend problems "[$inst getName] does not match spare_<domain>_<NN>_<kind>"
+  }
+}
+report spare_names [expr {![llength $problems]}] \
+  [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "[llength $spares] instances named spare_<domain>_<NN>_<kind> in [dict size $groups] groups"}]
+
+set counts [dict create core 0 ft 0 st 0]
+foreach domain [dict values $groups] {
+  dict incr counts $domain
+}
+set missing [lmap {domain count} $counts {expr {$count ? [continue] : $domain}}]
+report spare_domains [expr {![llength $missing]}] \
+  [expr {[llength $missing] ? "no spare group in [join $missing {, }] ([join [lmap {domain count} $counts {string cat "$domain $count"}] {, }])" : "groups in every clock domain: [join [lmap {domain count} $counts {string cat "$domain $count"}] {, }]"}]
+
+# Inputs of every spare on its own group's tie net, which holds nothing else
+set problems [concat $no_spares $tie_problems]
+set tied_pins 0
+foreach inst $spare_gates {
+  set low "[spare_group [$inst getName]]_low"
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      lappend problems "$pin is open"
+    } elseif {[$net getName] ne $low} {
+      lappend problems "$pin is on [$net getName], not on the tie net $low"
+    } elseif {![dict exists $ties $low]} {
+      lappend problems "$pin is on $low, which no low tie cell of its group drives"
+    } else {
+      incr tied_pins
+    }
+  }
+}
+dict for {low tie} $ties {
+  set net [$block findNet $low]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getName] eq $tie} continue
+    if {![$iterm isInputSignal] || [spare_group [$inst getName]] ne [spare_group $tie]} {
+      lappend problems "$low also holds [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[llength [$net getBTerms]]} {
+    lappend problems "$low reaches a port"
+  }
+}
+report spare_ties [expr {![llength $problems]}] \
+  [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "$tied_pins inputs of [llength $spare_gates] spare cells on the low outputs of [dict size $ties] tie cells, one for each group"}]
+
+set problems $no_spares
+foreach inst $spare_gates {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    if {$loads} {
+      lappend problems "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName] with $loads [expr {$loads == 1 ? "load" : "loads"}]"
+    }
+  }
+}
+report spare_outputs [expr {![llength $problems]}] \
+  [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "no output of the [llength $spare_gates] spare cells drives anything"}]
+
+# Outside the chains: not traced on one, not in the chain map, no scan pin in use
+set problems $no_spares
+if {!$map_read} {
+  lappend problems "no chain map"
+}
+dict for {name place} $mapped {
+  if {[string match spare_* $name]} {
+    lappend problems "$name in the chain map at $place"
+  }
+}
+foreach inst $spares {
+  set name [$inst getName]
+  if {[dict exists $on_chain $name]} {
+    lappend problems "$name on chain [dict get $on_chain $name]"
+  }
+  foreach pin {SI SE} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![dict exists $ties [[$iterm getNet] getName]]} {
+      lappend problems "$name/$pin is on [[$iterm getNet] getName]"
+    }
+  }
+}
+report spare_scan [expr {![llength $problems]}] \
+  [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "none of the [llength $spares] spares on a traced chain or in the chain map, none with a scan pin in use"}]
+
+set spare_area 0.0
+foreach inst $spares {
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set share [expr {100.0 * $spare_area / $cell_area}]
+report spare_area [expr {$share >= 0.7 && $share <= 1.5}] \
+  [format "%.1f um2 in %d spares, %.2f %% of the %.1f um2 of standard cells (0.7 to 1.5 %%)" \
+    $spare_area [llength $spares] $share $cell_area]
 
 # Routing layers
 

@@ -35,6 +35,7 @@ signoff_step() {
 
 mkdir -p build/signoff
 step "function (lock, design, bench, coverage, mutants)" signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants
+step "core reset reaching the tier sides late (reset lag bench)" bash tb/reset_lag.sh build/reset_lag
 step "no control output unknown after reset (four-state)" make --no-print-directory xprop
 step "four-state check fails on a register without reset" make --no-print-directory xprop-case
 step "flow to global placement with its checks" make --no-print-directory flow-ci

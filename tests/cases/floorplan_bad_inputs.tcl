@@ -1,7 +1,7 @@
 # Generator of bad inputs for scripts/check_floorplan.tcl: each run damages one target of a good
 # placed DEF and writes the result to CASE_DEF (and a settings copy to CASE_SETTINGS where the case
 # is about the settings).
-# Environment: DEF_FILE, SCAN_MAP, CASE, CASE_DEF, CASE_SETTINGS
+# Environment: DEF_FILE, SCAN_MAP, CASE, CASE_DEF, CASE_SETTINGS, CASE_MAP
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -75,6 +75,31 @@ proc swap_places {first second} {
   }
 }
 
+# Boxes of the staging macros from west to east
+proc staging_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort -integer -index 0 $boxes]
+}
+
+# Output pin of the first logic gate of the netlist that drives a net
+proc first_logic_output {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^_[0-9]+_$} [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        return $iterm
+      }
+    }
+  }
+  error "no logic gate drives a net"
+}
+
 proc find_chain {pattern} {
   foreach {chain names} $::chains {
     set index [lsearch -glob $names $pattern]
@@ -106,9 +131,146 @@ switch $::env(CASE) {
         [$row getSiteCount] [$site getWidth]
     }
   }
-  keepouts {
-    foreach blockage [$block getBlockages] {
-      odb::dbBlockage_destroy $blockage
+  halo_rows {
+    # a row west of a staging macro runs 20 sites on into the macro's halo
+    set macro [lindex [staging_boxes] 1]
+    set found 0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] > [lindex $macro 1] && [$box yMax] < [lindex $macro 3] &&
+          [$box xMax] < [lindex $macro 0] && [$box xMax] > [lindex $macro 0] - 3 * $dbu} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      error "no row ends beside the staging macro at x [lindex $macro 0]"
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    lassign [$row getOrigin] x y
+    set orient [$row getOrient]
+    set count [$row getSiteCount]
+    set spacing [$row getSpacing]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL [expr {$count + 20}] $spacing
+  }
+  halo_cells {
+    # the end cap at the start of a row east of a staging macro moved against the macro
+    set macro [lindex [staging_boxes] 0]
+    set found 0
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[string match PHY_* [$inst getName]] && [$box yMin] > [lindex $macro 1] && [$box yMax] < [lindex $macro 3] &&
+          [$box xMin] > [lindex $macro 2] && [$box xMin] < [lindex $macro 2] + 3 * $dbu} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      error "no end cap beside the staging macro at x [lindex $macro 2]"
+    }
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [lindex $macro 2] [$box yMin]
+    $inst setPlacementStatus $status
+  }
+  channels_open {
+    # the first staging channel kept at half density between the halos, as release 1.0 did
+    lassign [staging_boxes] west east
+    set halo [expr {round(2.592 * $dbu)}]
+    set blockage [odb::dbBlockage_create $block [expr {[lindex $west 2] + $halo}] [lindex $west 1] \
+      [expr {[lindex $east 0] - $halo}] [lindex $west 3]]
+    $blockage setMaxDensity 50
+  }
+  spare_names {
+    # a spare named off the pattern
+    [$block findInst spare_ft_03_nand_0] rename spare_ft_03_nand2x1
+  }
+  spare_domains {
+    # the slow-tier groups renamed into core, numbered on from the last core group
+    set core_groups [llength [lsort -unique [lmap inst [$block getInsts] {
+      expr {[regexp {^(spare_core_[0-9]+)_tie$} [$inst getName] -> group] ? $group : [continue]}}]]]
+    foreach inst [$block getInsts] {
+      if {[regexp {^spare_st_([0-9]+)_(.*)$} [$inst getName] -> number kind]} {
+        $inst rename [format "spare_core_%02d_%s" [expr {$core_groups + [scan $number %d]}] $kind]
+      }
+    }
+    foreach net [$block getNets] {
+      if {[regexp {^spare_st_([0-9]+)_low$} [$net getName] -> number]} {
+        $net rename [format "spare_core_%02d_low" [expr {$core_groups + [scan $number %d]}]]
+      }
+    }
+  }
+  spare_ties {
+    # one spare input on a logic net instead of its tie net
+    set iterm [[$block findInst spare_ft_03_nand_0] findITerm B]
+    $iterm disconnect
+    $iterm connect [[first_logic_output] getNet]
+  }
+  spare_outputs {
+    # a logic input moved onto a spare inverter's output
+    set net [odb::dbNet_create $block spare_st_00_inv_0_y]
+    [[$block findInst spare_st_00_inv_0] findITerm Y] connect $net
+    foreach iterm [[[first_logic_output] getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+        break
+      }
+    }
+  }
+  spare_scan {
+    # a spare flop swapped for its scan twin and stitched into chain 0 behind position 10, in the
+    # netlist and in the map, as a stitch run after the spares would do
+    set name spare_core_00_flop_0
+    set spare [$block findInst $name]
+    set low [[$spare findITerm D] getNet]
+    lassign [$spare getLocation] x y
+    odb::dbInst_destroy $spare
+    set spare [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] $name]
+    $spare setLocation $x $y
+    $spare setPlacementStatus PLACED
+    [$spare findITerm D] connect $low
+    [$spare findITerm CLK] connect $low
+    set previous [$block findInst [lindex [dict get $chains 0] 10]]
+    [$spare findITerm SE] connect [[$previous findITerm SE] getNet]
+    set out [[$previous findITerm QN] getNet]
+    set spare_out [odb::dbNet_create $block ${name}_qn]
+    foreach iterm [chain_loads $out] {
+      $iterm disconnect
+      $iterm connect $spare_out
+    }
+    [$spare findITerm QN] connect $spare_out
+    [$spare findITerm SI] connect $out
+
+    set in [open $::env(SCAN_MAP)]
+    set lines [split [string trimright [read $in] "\n"] "\n"]
+    close $in
+    set map [open $::env(CASE_MAP) w]
+    foreach line $lines {
+      lassign [split $line "\t"] chain position instance domain
+      if {$chain eq "0" && $position > 10} {
+        set line [join [list $chain [expr {$position + 1}] $instance $domain] "\t"]
+      }
+      puts $map $line
+      if {$chain eq "0" && $position == 10} {
+        puts $map [join [list 0 11 $name $domain] "\t"]
+      }
+    }
+    close $map
+  }
+  spare_area {
+    # every group with an odd number removed
+    foreach inst [$block getInsts] {
+      if {[regexp {^spare_[a-z]+_([0-9]+)_} [$inst getName] -> number] && [scan $number %d] % 2} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    foreach net [$block getNets] {
+      if {[regexp {^spare_[a-z]+_([0-9]+)_low$} [$net getName] -> number] && [scan $number %d] % 2} {
+        odb::dbNet_destroy $net
+      }
     }
   }
   pins_fast_tier {
