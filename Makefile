@@ -65,6 +65,8 @@ scan-shift-case:
 # SDCs, as sign-off does, so the top gets the wires and port budgets that the block was signed off on.
 # The mean clock arrival that the budgets count from is measured in a session of its own for each mode
 # and corner (logs/arrival_MODE_CORNER.tsv), because corners that share a session mix their delays.
+# Each model session also lists the input arcs that it raised to the block's own timing
+# (logs/arcs_MODE_CORNER.tsv).
 .PHONY: views views-check views-check-case
 VIEWS_OUT ?= $(FLOW_BUILD)/views
 VIEWS_CORNERS = SS TT FF
@@ -131,10 +133,12 @@ handoff-figures-case:
 	bash tests/cases/handoff_figures_bad.sh $(HANDOFF_OUT)/case $(SIGNOFF_OUT)/report.json $(FLOW_RESULTS)/6_final.def \
 	  $(VIEWS_OUT)/logs $(HANDOFF_OUT)/case/cell_shares.log
 
-# Every port arc of the Liberty models against OpenSTA's timing of the routed layout with the views'
-# SPEF and flat SDCs, each mode and corner in a session of its own (about 20 minutes each). The case
-# raises one arc in a copy of the func SS model, which must be reported; it takes the block's figures
-# of the last model-arcs run.
+# Every port arc of the Liberty models, and the clock pins' insertion, pulse width and period arcs,
+# against OpenSTA's timing of the routed layout with the views' SPEF and flat SDCs, each mode and
+# corner in sessions of its own (about 25 minutes each). Only an arc that asks less of the top than
+# the block needs fails; one that asks more is listed. The cases lower one setup arc and raise the
+# earliest insertion of core_clk in copies of the func SS model, and each must be reported; they take
+# the block's figures of the last model-arcs run.
 .PHONY: model-arcs model-arcs-case
 MODEL_ARCS = python3 scripts/model_arcs.py $(VIEWS_OUT) --def $(FLOW_RESULTS)/6_final.def
 MODEL_ARCS_JOBS ?= 2

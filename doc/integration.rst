@@ -221,7 +221,7 @@ Views
      - ``pme_top_MODE_CORNER.lib``
      - one for each mode and corner, each written in a session with that corner alone
 
-The logs folder beside them holds each step's log and the clock arrival tables (``arrival_MODE_CORNER.tsv``).
+The logs folder beside them holds each step's log, the clock arrival tables (``arrival_MODE_CORNER.tsv``) and, for each model, the input arcs that its session raised to the block's own timing (``arcs_MODE_CORNER.tsv``, see `Port arcs of the Liberty models`_).
 
 Macros
 ------
@@ -239,57 +239,172 @@ Known weaknesses of the views
 - The macros are timed by their typical view at every corner (see Macros).
 - The flat SDCs are written in a session with the SS libraries alone, so each budget's reference register is the one nearest the mean arrival at SS. How far it lies from the mean at TT and FF has not been measured.
 - The views are made with the kit's register libraries as shipped. Sign-off reads copies in which the ``when`` condition of the clock gates' GCLK arcs is taken out, so its mean arrivals differ slightly from those in the table, by the amount given below it. Arrival sessions with sign-off's copies gave sign-off's own figures for ``scan_clk`` in shift at TT and FF on run final_pass.
-- The reset pins carry setup arcs in the Liberty models that the block does not have, and some arcs differ from the block's timing. See `Port arcs of the Liberty models`_.
+- The reset pins have no arcs in the Liberty models, and many arcs ask more of the top than the block needs, by up to 20 ps at an input. See `Port arcs of the Liberty models`_.
 - There are models and SDCs for func and shift alone. Scan capture and the change between the modes have none.
 - Sign-off's DRC deck ran on 45 of the die's 224 windows in run closure_pass (as in run final_pass), so the GDS has not been through the deck in full.
 
 Port arcs of the Liberty models
 -------------------------------
 
-Each Liberty model is written by the layout tool's ``write_timing_model`` in a session of its own for one mode and corner, from the mode's flat SDC without its driving cells (``flow/views_timing.tcl``). An input gets a setup and a hold check against each clock that captures it. Each check is the data delay from the pin plus the register's own check, less that clock's latency from its pin, with the block's derates in it and without clock uncertainty, which the top adds itself. An output gets its early and late delay from the clock pin. These delays are written without derates, so the top's own 5 % derates (``set_timing_derate -early 0.95 -late 1.05``, as in the flat SDC) must reach the block's cell, and they bring the delays to the block's figures. The checks must not be derated again (no ``-cell_check``).
+Each Liberty model is written by the layout tool's ``write_timing_model`` in a session of its own for one mode and corner (``flow/views_timing.tcl``). The session reads the mode's flat SDC without its driving cells, because the writer would count the driving cell of a clock port into every arc, and then ``constraints/views_model.sdc``. An input gets a setup and a hold check against each clock that captures it. Each check is the data delay from the pin plus the register's own check, less that clock's latency from its pin, with the block's derates in it and without clock uncertainty, which the top adds itself. An output gets its early and late delay from the clock pin. Each clock pin gets its earliest and latest insertion delay, a minimum width for each level of the clock and a minimum period. The output and insertion delays are written without derates, so the top's own 5 % derates (``set_timing_derate -early 0.95 -late 1.05``, as in the flat SDC) must reach the block's cell, and they bring the delays to the block's figures. The checks must not be derated again (no ``-cell_check``).
 
-The writer times a path under a ``set_max_delay`` bound as a plain check against the capturing clock, whether the bound names an end point or not, and no Liberty arc can carry a bound that leaves the clock trees out. This concerns the reset pins. The SDCs bound each reset by 1.0 ns from its pin to the reset synchronizers and make no clocked check there, but the models of release 1.0 give each reset a setup arc against every clock of the mode (-135 to +77 ps in func at SS). The top must leave these arcs out and keep the bound instead: ``core_rst_n``, ``ft_rst_n`` and ``st_rst_n`` are asynchronous at their pins, and their release is synchronized inside the block. A model session that gives no arcs to inputs whose paths all end under a bound was tried after the release and removes exactly these arcs, but ``make views-check`` then fails on the three ports without arcs, so it is not in the flow.
+The reset pins (``core_rst_n``, ``ft_rst_n``, ``st_rst_n``) have no arcs. They are asserted asynchronously and released through the block's synchronizers, and the flat SDCs bound each of them by 1.0 ns from its pin with the clock trees left out, which no Liberty arc can carry. The models' SDC makes them false paths, and the top keeps the bound of the flat SDC instead. ``make views-check`` accepts a port without arcs where the flat SDC bounds it from the pin alone, and fails where such a port has an arc (case ``reset_arc`` of ``make views-check-case``).
 
-``make model-arcs`` (``scripts/model_arcs.py``) compares every port arc of the six models with OpenSTA's timing of the routed layout through the views' SPEF and flat SDC, one mode and corner to a session, with the register libraries read as sign-off reads them. It reads each table at the slews that the SDC's driving cells give at the pins and at the 5 fF load, puts the 5 % derates on the output delays, and reports every arc that differs from the block's figure by more than 1 ps or 1 %, whichever is larger. ``make model-arcs-case`` raises one arc in a copy of the func SS model, which must be reported. On the models of release 1.0, ``make model-arcs`` exits 1: the reset arcs and the table below are its listed misses.
+Corrections in the model session
+""""""""""""""""""""""""""""""""
 
-On run final_pass's layout, with the reset arcs left out as above, 24,336 of the 32,544 port arcs agree. The others are in the table, as the model's figure less the block's in ps. Run closure_pass differs from that layout only by the clock pins of seven clock gates, and its models were not compared.
+The models of release 1.0 asked less setup than the block needs at seven inputs, by up to 4.2 ps at SS in func and 6.9 ps in shift. There were two causes, and both are mended in the model session (``flow/views_arcs.tcl``).
+
+The writer leaves out every path that passes from one output of a cell to another. The kit's full adder (``FAx1``) has such an arc from ``CON`` to ``SN``, and the worst setup path of ``host_req_valid``, ``host_req_opcode[1]``, ``ft_cmd_ready`` and ``st_cmd_ready`` runs through it. The session has no driving cells and no input transitions, so every pin has the slew of the tables' first point. There the layout tool's own timer gives the writer's entry to within 0.02 ps on 2,396 of the 2,400 input tables of func SS, and 6.2 to 7.2 ps more on the other four. For ``host_req_valid`` rising, for example, the timer gives 167.80 ps through the adder's ``CON`` to ``SN`` and 161.37 ps on the worst path that avoids it, which is the table's entry. After the model is written, the session times every input and raises each table whose first entry lies below the timer's check by the difference. Each model of run closure_pass has three to five such arcs (``logs/arcs_MODE_CORNER.tsv``), raised by 2.5 to 9.6 ps.
+
+A top reads the tables by linear interpolation between the writer's slews (0, 5, 10, 20, 40, 80 and 160 ps and the pin's limit), and a setup check bends above that line where the slew of the first cell crosses one of the kit's own table points. ``scan_in[0]``, ``scan_in[1]``, ``scan_in[3]`` and ``scan_in[4]`` see 97 to 110 ps from the SDC's driving cell at SS. At the writer's slews OpenSTA's check on ``scan_in[0]`` lies within 0.4 ps of the table, but at 97 ps it is 15.84 ps, 1.2 ps above the straight line between its own values at 80 and 160 ps. The largest gaps that OpenSTA showed on 23 inputs (the 16 scan inputs and seven heavily loaded or adder-fed data inputs) at func SS, in steps of 10 to 40 ps, are given below. The session raises every setup entry at 80 and 160 ps by 2.5 ps. With that margin the sampled checks lie at most 0.14 ps above the line from 40 ps to the pin's limit, and up to 0.5 ps between 20 and 40 ps, both within the comparison's tolerance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slews between
+     - 20 and 40 ps
+     - 40 and 80 ps
+     - 80 and 160 ps
+     - 160 ps and the limit
+   * - Largest gap, func SS
+     - 0.5 ps
+     - 0.8 ps
+     - 2.4 ps
+     - 0.9 ps
+
+The other suspects were ruled out. The driving cells were already out of the model session. The writer reads no slews from the SDC, since a model written with every input's slew from the hand-off SDC as ``set_input_transition`` had the same 5,433 arcs to the last digit. On the path of ``host_req_valid`` the writer's capture latency at SS lies within 0.4 ps of OpenSTA's.
+
+Comparison with the block's timing
+""""""""""""""""""""""""""""""""""
+
+``make model-arcs`` (``scripts/model_arcs.py``) compares every port arc of the six models with OpenSTA's timing of the routed layout through the views' SPEF and flat SDC, one mode and corner to a session, with the register libraries read as sign-off reads them. It reads each table at the slews that the SDC's driving cells give at the pins and at the 5 fF load, and puts the 5 % derates on the output and insertion delays. The clock pins are compared with figures of a session of their own.
+
+- The insertion delays against the earliest and latest arrival of each port edge at the clock pins of the registers and memories.
+- The pulse widths against the width that each level needs at the port, so that every register, latch and clock gate gets the width of its own Liberty check. Both edges of a pulse pass the same tree, so each width at a pin is taken from two early or two late arrivals, as pessimism removal does. OpenSTA itself reports no width checks on this block.
+- The minimum period against OpenSTA's minimum period of the paths between registers, and the specified period of the clock (the model's must not be longer).
+
+An arc agrees within 1 ps or 1 %, whichever is larger. An arc that asks more of the top than the block needs is listed (``MORE``), and one that asks less, or lacks a figure, fails. The check exits 1 on any failure. ``make model-arcs-case`` lowers one setup arc and raises the earliest insertion of ``core_clk`` in copies of the func SS model, and each must be reported.
+
+Results on run closure_pass
+"""""""""""""""""""""""""""
+
+``make model-arcs`` on the models of the routed layout of run closure_pass (run 8, DEF sha256 9ba243eb41e0) passes. It compared 32,628 arcs, and none asks less than the block needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Agree
+     - Ask more
+     - Ask less
+   * - func SS
+     - 4,213
+     - 1,232
+     - 0
+   * - func TT
+     - 4,223
+     - 1,222
+     - 0
+   * - func FF
+     - 3,970
+     - 1,475
+     - 0
+   * - shift SS
+     - 4,196
+     - 1,235
+     - 0
+   * - shift TT
+     - 4,202
+     - 1,229
+     - 0
+   * - shift FF
+     - 3,525
+     - 1,906
+     - 0
+
+The models of release 1.0 failed on 59 arcs of the same layout. 36 were setup arcs of the reset pins, where the block has only the bound, and 23 were setup arcs that asked less than the block needs. The table gives those inputs before and after, as the model's figure less the block's in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - func SS / TT / FF before
+     - func SS / TT / FF after
+     - shift SS / TT / FF before
+     - shift SS / TT / FF after
+   * - ``host_req_valid`` rising
+     - -3.8 / -2.8 / -1.8
+     - +2.6 / +1.7 / +1.4
+     - -3.8 / -2.8 / -1.9
+     - +2.6 / +1.7 / +1.3
+   * - ``host_req_opcode[1]`` falling
+     - -4.0 / -2.7 / -1.9
+     - +2.5 / +1.8 / +1.3
+     - -3.9 / -2.7 / -2.0
+     - +2.5 / +1.8 / +1.3
+   * - ``st_cmd_ready`` falling
+     - -4.2 / -2.0 / +2.1
+     - +3.0 / +2.1 / +2.1
+     - -6.9 / -2.1 / +2.0
+     - +2.8 / +2.0 / +2.0
+   * - ``ft_cmd_ready`` falling
+     - -2.0 / +0.3 / +0.1
+     - +4.2 / +2.8 / +0.1
+     - -2.5 / 0.0 / +0.1
+     - +3.7 / +2.5 / +0.1
+   * - ``scan_in[0]``, ``[1]``, ``[3]``, ``[4]`` rising
+     - down to -1.5 / -0.4 / -0.1
+     - +1.0 to +1.7 / +1.2 to +1.7 / +0.1 to +0.4
+     - down to -1.5 / -0.3 / -0.1
+     - +1.0 to +1.7 / +1.2 to +1.7 / +0.1 to +0.4
+
+The ``ft_cmd_ready`` falling arc was within the 1 % tolerance before, but its table was raised as well.
+
+Every difference that remains asks more of the top. Most of it comes from the layout tool's timer, which takes the inputs of a gate that carry one signal as switching together, where OpenSTA takes them one by one. Each clock mux takes its clock on two inputs, and there the late clock edge comes 3.2 ps later at SS in the layout tool's timer than with the inputs taken one by one. Models written with the inputs taken one by one ask more on only 15 arcs at func SS (see below).
 
 .. list-table::
    :header-rows: 1
 
    * - Arcs
-     - Ports
      - func SS / TT / FF
      - shift SS / TT / FF
-     - Effect at the top
-   * - hold at rising-edge registers, every arc
-     - every input with a hold check, most at ``host_req_tag[1]``, ``ft_rd_valid`` and ``st_rd_valid``
+     - Cause
+   * - hold at rising-edge registers, 1,188 arcs of ``ft_rd_data``, ``st_rd_data``, ``host_req_addr``, ``host_req_tag``, ``host_req_opcode`` and ``scan_in``
      - +2.4 to +18.6 / +2.0 to +12.9 / +1.9 to +9.9
      - +2.7 to +20.2 / +2.5 to +14.0 / +2.2 to +10.7
-     - more hold than the block needs
-   * - setup at falling-edge registers, every arc
-     - ``scan_in[8]``, ``scan_in[9]``, ``scan_in[10]``, ``scan_in[12]``, ``scan_in[13]`` and ``scan_in[14]``, whose chains start on a falling edge
-     - +11.4 to +15.5 / +7.5 to +9.6 / +6.3 to +8.5
-     - +12.4 to +17.3 / +8.1 to +11.0 / +7.4 to +10.4
-     - more setup than the block needs
-   * - setup, short
-     - ``host_req_opcode[1]`` falling and ``host_req_valid`` rising at every corner, ``st_cmd_ready`` falling at SS (and at TT in shift), ``scan_in[0]``, ``scan_in[1]``, ``scan_in[3]`` and ``scan_in[4]`` rising at SS
-     - down to -4.2 / -2.8 / -1.9
-     - down to -6.9 / -2.8 / -2.0
-     - less setup than the block needs
-   * - setup, long
-     - ``host_req_opcode[1]`` rising and ``host_req_valid`` falling at every corner, ``st_cmd_ready`` at FF (and rising at TT in shift), ``host_req_opcode[0]``, ``host_req_tag[0]`` and ``host_req_tag[1]`` at FF
-     - up to +2.5 / +1.8 / +2.1
-     - up to +2.5 / +2.7 / +2.1
-     - more setup than the block needs
+     - inputs switching together
+   * - setup at falling-edge registers, 12 arcs of ``scan_in[8]``, ``[9]``, ``[10]``, ``[12]``, ``[13]`` and ``[14]``
+     - +11.4 to +17.9 / +7.5 to +10.6 / +6.3 to +8.5
+     - +12.5 to +19.8 / +8.1 to +12.0 / +7.4 to +10.4
+     - inputs switching together
+   * - setup at rising-edge registers, 10 to 23 arcs
+     - +1.0 to +4.2 / +1.1 to +2.8 / +1.0 to +2.1
+     - +1.0 to +3.7 / +1.1 to +2.7 / +1.0 to +2.1
+     - the raised arcs, timed by the layout tool's timer, and the margin at 80 and 160 ps
    * - late clock-to-output
-     - func FF: ``st_wr_data`` (252 arcs); shift: 8, 11 and 691 arcs of ``remap_*``, ``ft_cmd_*``, ``ft_wr_data`` and ``scan_out``
-     - none / none / +2.0 to +2.2
-     - +4.9 to +5.1 / +3.6 to +3.7 / +2.8 to +3.4
-     - data later than it is
+     - none / none / +2.0 to +2.2 (252 arcs of ``st_wr_data``)
+     - +4.9 to +5.1 / +3.6 to +3.7 / +2.8 to +3.4 (8, 12 and 692 arcs)
+     - inputs switching together, at the clock muxes
+   * - latest insertion, rising edge
+     - +2.6 to +2.7 / +2.1 to +2.2 / +1.9 to +2.1
+     - within tolerance
+     - inputs switching together, at the clock muxes
+   * - earliest insertion, falling edge
+     - 11.5 to 15.6 / 7.9 to 9.6 / 6.4 to 8.5 ps earlier
+     - 17.5 / 11.0 / 10.4 ps earlier
+     - not traced
+   * - minimum pulse width, high and low
+     - +30.0 to +54.7 / +22.1 to +41.8 / +13.2 to +32.7
+     - +43.2 to +61.3 / +32.6 to +42.5 / +22.6 to +29.3
+     - the writer's widths, against a figure with pessimism removal
+   * - minimum period
+     - within tolerance, but ``st_clk`` at FF +80.6
+     - +213.6 / +259.2 / +367.6
+     - the layout tool's timer, whose own minimum period for ``scan_clk`` at SS is 1,706 ps against OpenSTA's 1,493 ps
 
-Every other arc agrees within 1 ps or 1 %, among them every hold check at a falling-edge register and every early clock-to-output delay. The clock pins' own arcs (insertion delay, pulse width and period) are not compared.
+Without pessimism removal the block's figure for a pulse width would be 30 to 40 ps higher, and at func SS the models' low pulse would then be 1.2 to 1.3 ps short of it. The widths are near 110 ps at SS and the specified clocks give 500 ps or more, so this decides nothing for the top.
 
-The differences come from the timer that fills the tables. Against OpenSTA on the same layout, the layout tool's timer has the late clock at the registers about 1 % later (3 ps at SS), the falling edge at the chain heads about 13 ps earlier at SS, and some early data paths up to 16 ps faster, so its hold and falling-edge setup figures are larger than the block's. The short setup arcs stay below the layout tool's own timing of those ports as well, by up to 9 ps at SS, so its writer does not always take a port's worst path into the table.
+Models written with the layout tool's timer taking each input alone (a command of the layout tool, so it would belong with the tools) agreed on 5,373 of the 5,445 arcs at func SS and asked more on 15. They left 57 setup arcs 1.0 to 1.2 ps short, though (73 over the six models), so that setting would need a setup margin of its own, and it is not in the flow.
 
-A top that times the block with the models should keep 7 ps of setup margin on ``host_req_opcode[1]``, ``host_req_valid``, ``st_cmd_ready``, ``scan_in[0]``, ``scan_in[1]``, ``scan_in[3]`` and ``scan_in[4]`` (3 ps at TT and 2 ps at FF), or time those inputs flat from the views' netlist, SPEF and flat SDC, which gives the block's own figures. Every other difference asks more of the top than the block needs, up to 20.2 ps of hold at an input. Where the top is short of hold margin at an input, flat timing of that path tells whether the delay it would add is needed.
+On this layout a top that times the block with the models gets every setup and hold arc at least as large as the block needs, within the comparison's tolerance, and needs no margin of its own at the pins. Where the top is short of hold margin at an input, flat timing of that path from the views' netlist, SPEF and flat SDC tells whether the delay it would add is needed, since the models ask up to 20 ps more. The release layout has not been compared yet, and ``make model-arcs`` must be run on it.

@@ -324,7 +324,15 @@ def read_sdc(path):
     named = set()
     for match in re.finditer(r"\[get_ports \{([^}]*)\}\]|\[get_ports (\S+?)\]", text):
         named.update((match.group(1) or match.group(2)).split())
-    return sourced, clocks, held, named
+    # ports whose paths have a bound from the pin alone, which no Liberty arc can carry
+    bounded = set()
+    for line in lines:
+        words = line.split()
+        if words[0] == "set_max_delay" and "-ignore_clock_latency" in words and "-from" in words \
+                and "-to" not in words and "-through" not in words:
+            for match in re.finditer(r"\[get_ports \{?([^}\]]+)\}?\]", line):
+                bounded.update(match.group(1).split())
+    return sourced, clocks, held, named, bounded
 
 
 # GDS
@@ -471,10 +479,10 @@ def main():
     # constraints and models, mode by mode
     for mode, clocks in MODES.items():
         try:
-            sourced, defined, held, named = read_sdc(view(f"{DESIGN}_{mode}.sdc"))
+            sourced, defined, held, named, bounded = read_sdc(view(f"{DESIGN}_{mode}.sdc"))
         except (OSError, UnicodeDecodeError, IndexError) as error:
             results.judge(f"sdc {mode}", [f"unreadable: {error}"], "")
-            sourced, defined, held, named = [], {}, set(), set()
+            sourced, defined, held, named, bounded = [], {}, set(), set(), set()
         problems = [f"not flat: {line}" for line in sourced]
         if set(defined) != clocks:
             problems.append(f"clocks {sorted(defined)}, expected {sorted(clocks)}")
@@ -485,7 +493,7 @@ def main():
         if unknown:
             problems.append(f"{len(unknown)} port name(s) that the netlist lacks: {' '.join(unknown[:8])}")
         results.judge(f"sdc {mode}", problems, f"flat, clocks {' '.join(sorted(defined))}, {len(named)} ports "
-                      f"named, {len(held)} held by case analysis")
+                      f"named, {len(held)} held by case analysis, {len(bounded)} bounded from the pin alone")
 
         starts = {}
         for corner, (voltage, temperature) in CORNERS.items():
@@ -511,9 +519,14 @@ def main():
             marked = {pin for pin, data in pins.items() if data["clock"]}
             if marked != clocks:
                 problems.append(f"clock pins {sorted(marked)}, expected {sorted(clocks)}")
-            silent = sorted(pin for pin, data in pins.items() if not data["timings"] and pin not in held)
+            silent = sorted(pin for pin, data in pins.items()
+                            if not data["timings"] and pin not in held and pin not in bounded)
             if silent:
                 problems.append(f"{len(silent)} port(s) without arcs: {' '.join(silent[:8])}")
+            timed_bounded = sorted(pin for pin, data in pins.items() if data["timings"] and pin in bounded)
+            if timed_bounded:
+                problems.append(f"{len(timed_bounded)} port(s) bounded from the pin alone have arcs: "
+                                f"{' '.join(timed_bounded[:8])}")
             timed_held = sorted(pin for pin, data in pins.items() if data["timings"] and pin in held)
             if timed_held:
                 problems.append(f"{len(timed_held)} port(s) held by case analysis have arcs: {' '.join(timed_held[:8])}")

@@ -140,6 +140,71 @@ puts "arcs: done"
 """
 
 
+CLOCKS_TCL = """
+rename read_liberty ::arcs_read_liberty
+proc read_liberty {path} {
+  set copy [file join $::env(ARCS_LIBS) [file tail $path]]
+  ::arcs_read_liberty [expr {[file exists $copy] ? $copy : $path}]
+}
+source flow/views_load.tcl
+read_sdc $::env(ARCS_SDC)
+
+# ideal ramps at the clock ports, of the slews that their driving cells give
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach pin [$clock sources] { lappend clock_ports [get_full_name $pin] }
+}
+set slews [open $::env(ARCS_SLEWS)]
+while {[gets $slews line] >= 0} {
+  lassign [split $line \\t] name max_rise max_fall min_rise min_fall
+  if {$name ni $clock_ports} continue
+  set port [get_ports $name]
+  set_input_transition -rise -max $max_rise $port
+  set_input_transition -fall -max $max_fall $port
+  set_input_transition -rise -min $min_rise $port
+  set_input_transition -fall -min $min_fall $port
+}
+close $slews
+report_worst_slack -max
+report_worst_slack -min
+
+set out [open $::env(ARCS_OUT) w]
+proc ps {seconds} { format %.3f [expr {$seconds * 1e12}] }
+foreach clock [all_clocks] {
+  lassign [$clock waveform] rise fall
+  puts $out [join [list clock [get_name $clock] [get_full_name [lindex [$clock sources] 0]] [ps [$clock period]] \\
+    [ps [expr {$fall - $rise}]] [ps [sta::find_clk_min_period $clock 0]]] \\t]
+}
+
+# clock pins of the registers and memories, and of every cell that has a pulse width check
+set sinks {}
+foreach pin [all_registers -clock_pins] { dict set sinks [get_full_name $pin] register }
+foreach cell [get_cells -filter "is_memory == 1" *] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin clocks] ne ""} { dict set sinks [get_full_name $pin] memory }
+  }
+}
+set widths [dict create {*}$::env(ARCS_WIDTHS)]
+foreach cell [get_cells *] {
+  set reference [get_property $cell ref_name]
+  if {![dict exists $widths $reference]} continue
+  set name [get_full_name $cell]/[dict get $widths $reference]
+  if {![dict exists $sinks $name]} { dict set sinks $name gate }
+}
+dict for {name kind} $sinks {
+  set pin [get_pins $name]
+  set clocks [get_property $pin clocks]
+  if {$clocks eq ""} continue
+  set row [list sink $kind $name [get_property [get_cells -of_objects $pin] ref_name] [lmap clock $clocks {get_name $clock}]]
+  foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall slew_max_rise slew_max_fall} {
+    lappend row [get_property $pin $property]
+  }
+  puts $out [join $row \\t]
+}
+close $out
+puts "arcs: done"
+"""
+
 class Failed(Exception):
     pass
 
@@ -283,6 +348,7 @@ def table_value(table, templates, inputs):
 CHECK_TYPES = {"setup_rising": ("max", "rise"), "setup_falling": ("max", "fall"),
                "hold_rising": ("min", "rise"), "hold_falling": ("min", "fall")}
 EDGE_TYPES = {"rising_edge": "rise", "falling_edge": "fall"}
+TREE_TYPES = {"min_clock_tree_path": "min", "max_clock_tree_path": "max"}
 
 
 # the model's figure for each port arc, at the port's slews and load as the block has them; the
@@ -322,43 +388,191 @@ def read_model(path, slews, loads, derates):
                         derate = derates["late" if min_max == "max" else "early"]
                         arcs[("out", name, rf, min_max, related, edge)] = \
                             (table_value(tables[table_kind], templates, inputs) * derate, kind)
-            elif kind not in ("min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path"):
+            elif kind == "min_pulse_width" and pins[name]["clock"]:
+                for table_kind, rf, level in (("rise_constraint", "rise", "high"), ("fall_constraint", "fall", "low")):
+                    if table_kind in tables:
+                        inputs = {"related_pin_transition": slews[name][("max", rf)]}
+                        arcs[("clock", name, "pulse", level, name, "-")] = \
+                            (table_value(tables[table_kind], templates, inputs), kind)
+            elif kind == "minimum_period" and pins[name]["clock"]:
+                values = [table_value(table, templates, {}) for table in timing.groups]
+                arcs[("clock", name, "period", "min", name, "-")] = (max(values), kind)
+            elif kind in TREE_TYPES and pins[name]["clock"]:
+                min_max = TREE_TYPES[kind]
+                derate = derates["late" if min_max == "max" else "early"]
+                for table_kind, edge in (("cell_rise", "rise"), ("cell_fall", "fall")):
+                    if table_kind in tables:
+                        inputs = {"input_net_transition": slews[name][(min_max, edge)]}
+                        arcs[("clock", name, "insertion", min_max, name, edge)] = \
+                            (table_value(tables[table_kind], templates, inputs) * derate, kind)
+            else:
                 arcs[("other", name, kind, related)] = (None, kind)
     return arcs
 
 
-def compare(label, arcs, figures, tolerance_ps, tolerance_share, report):
-    passed = failed = 0
+# Kit cells with a pulse width check on their clock pin: {cell: (pin, {"high": [tables], "low": [tables]}, templates)}
+def width_checks(corner, work):
+    kit = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lib", "NLDM")
+    checks = {}
+    for threshold in ("RVT", "LVT", "SLVT"):
+        name = f"asap7sc7p5t_SEQ_{threshold}_{corner}_nldm_220123.lib"
+        copy = os.path.join(work, "liberty", name)
+        library = read_liberty(copy if os.path.exists(copy) else os.path.join(kit, name))
+        templates = {group.args[0]: group.attributes for group in library.children("lu_table_template")}
+        for cell in library.children("cell"):
+            for pin in cell.children("pin"):
+                if pin.attributes.get("clock") != "true":
+                    continue
+                tables = {"high": [], "low": []}
+                for timing in pin.children("timing"):
+                    if timing.attributes.get("timing_type") != "min_pulse_width":
+                        continue
+                    for table in timing.groups:
+                        level = {"rise_constraint": "high", "fall_constraint": "low"}.get(table.kind)
+                        if level:
+                            tables[level].append(table)
+                if tables["high"] or tables["low"]:
+                    checks[cell.args[0]] = (pin.args[0], tables, templates)
+    if not checks:
+        raise Failed(f"no pulse width checks found in the register libraries at {corner}")
+    return checks
+
+
+def arrival(text):
+    value = float(text)
+    if abs(value) > 1e9:
+        raise ValueError(f"no arrival ({text})")
+    return value
+
+
+# The block's clock pin figures: the earliest and latest arrival of each port edge at the registers'
+# and memories' clock pins, the pulse that each port level must have so that every register, latch
+# and clock gate gets its own width check, and OpenSTA's minimum period of the paths between
+# registers. Arrivals are taken with the derates.
+def read_clocks(path, widths):
+    clocks = {}
+    sinks = []
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "clock":
+            _, name, port, period, high, minimum = fields
+            clocks[name] = {"port": port, "period": float(period), "high": float(high), "minimum": float(minimum)}
+        elif fields[0] == "sink":
+            _, kind, pin, cell, names, *values = fields
+            sinks.append((kind, pin, cell, names.split(), [float(value) for value in values[:4]],
+                          [float(value) for value in values[4:]]))
+    figures = {}
+    specified = {}
+
+    def keep(key, value, pin, worse):
+        if key not in figures or worse(value, figures[key][0]) != figures[key][0]:
+            figures[key] = (value, {"check"}, pin)
+
+    for name, clock in clocks.items():
+        port, period, high = clock["port"], clock["period"], clock["high"]
+        low = period - high
+        specified[port] = period
+        keep(("clock", port, "period", "min", port, "-"), clock["minimum"], "paths between registers", max)
+        for kind, pin, cell, names, times, pin_slews in sinks:
+            if name not in names:
+                continue
+            rise_max, fall_max, rise_min, fall_min = (arrival(text) for text in times)
+            inverted = rise_max % period > fall_max % period
+            first_max, first_min = (fall_max, fall_min) if inverted else (rise_max, rise_min)
+            second_max, second_min = (rise_max, rise_min) if inverted else (fall_max, fall_min)
+            if kind in ("register", "memory"):
+                keep(("clock", port, "insertion", "min", port, "rise"), first_min, pin, min)
+                keep(("clock", port, "insertion", "max", port, "rise"), first_max, pin, max)
+                keep(("clock", port, "insertion", "min", port, "fall"), second_min - high, pin, min)
+                keep(("clock", port, "insertion", "max", port, "fall"), second_max - high, pin, max)
+            if cell not in widths:
+                continue
+            _, tables, templates = widths[cell]
+            slew = {"constrained_pin_transition": max(pin_slews)}
+            need = {level: max(table_value(table, templates, slew) for table in tables[level])
+                    for level in ("high", "low") if tables[level]}
+            # Both edges of a pulse pass the same tree, so pessimism removal leaves no early and late
+            # mix in its width: each width is taken from two early or two late arrivals, the narrower.
+            pin_high = min((fall_min - rise_min) % period, (fall_max - rise_max) % period)
+            pin_low = period - max((fall_min - rise_min) % period, (fall_max - rise_max) % period)
+            port_high, port_low = (low, high) if inverted else (high, low)
+            if "high" in need:
+                level = "low" if inverted else "high"
+                keep(("clock", port, "pulse", level, port, "-"), need["high"] - (pin_high - port_high), pin, max)
+            if "low" in need:
+                level = "high" if inverted else "low"
+                keep(("clock", port, "pulse", level, port, "-"), need["low"] - (pin_low - port_low), pin, max)
+    return figures, specified
+
+
+# Which way a difference asks more of the top: a later setup, hold or late output, an earlier early
+# output, a wider insertion range, a longer pulse or period.
+def safer_sign(key):
+    side, min_max = key[0], key[3]
+    if side == "out" or (side == "clock" and key[2] == "insertion"):
+        return -1 if min_max == "min" else 1
+    return 1
+
+
+def describe(label, key):
+    side, port = key[0], key[1]
+    if side == "clock":
+        kind, detail, _, edge = key[2:]
+        return f"{label} {port} clock {kind} {detail}" + ("" if edge == "-" else f" {edge}-edge")
+    rf, min_max, clock, edge = key[2:]
+    return f"{label} {port} {side} {clock} {edge}-edge {rf} {min_max}"
+
+
+def compare(label, arcs, figures, specified, tolerance_ps, tolerance_share, report):
+    counts = {"agree": 0, "more": 0, "failed": 0}
+    worst = {"more": None, "less": None}
     lines = []
     for key in sorted(set(arcs) | set(figures), key=str):
         model = arcs.get(key)
         block = figures.get(key)
-        side, port = key[0], key[1]
-        if side == "other":
-            lines.append(f"FAIL {label} {port}: a {model[1]} arc, which the block has no figure for")
-            failed += 1
+        if key[0] == "other":
+            lines.append(f"FAIL {label} {key[1]}: a {model[1]} arc, which the block has no figure for")
+            counts["failed"] += 1
             continue
-        rf, min_max, clock, edge = key[2:]
-        name = f"{label} {port} {side} {clock} {edge}-edge {rf} {min_max}"
+        name = describe(label, key)
         checked = block is not None and "check" in block[1]
         if model and not checked:
             reason = "a bound only" if block else "no path"
             lines.append(f"FAIL {name}: model {model[0]:.2f} ({model[1]}), the block has {reason} there")
-            failed += 1
-        elif checked and not model:
+            counts["failed"] += 1
+            continue
+        if checked and not model:
             lines.append(f"FAIL {name}: no arc, the block {block[0]:.2f} to {block[2]}")
-            failed += 1
-        elif checked:
-            difference = model[0] - block[0]
-            if abs(difference) <= max(tolerance_ps, tolerance_share * abs(block[0])):
-                passed += 1
-                if report:
-                    lines.append(f"PASS {name}: model {model[0]:.2f}, block {block[0]:.2f}")
-            else:
-                lines.append(f"FAIL {name}: model {model[0]:.2f} ({model[1]}), block {block[0]:.2f} to {block[2]}, "
-                             f"{difference:+.2f} ps")
-                failed += 1
-    return passed, failed, lines
+            counts["failed"] += 1
+            continue
+        if not checked:
+            continue
+        if key[2] == "period" and model[0] > specified.get(key[1], float("inf")) + tolerance_ps:
+            lines.append(f"FAIL {name}: model {model[0]:.2f} ({model[1]}) is longer than the specified period "
+                         f"{specified[key[1]]:.2f}")
+            counts["failed"] += 1
+            continue
+        difference = model[0] - block[0]
+        text = f"model {model[0]:.2f} ({model[1]}), block {block[0]:.2f} to {block[2]}, {difference:+.2f} ps"
+        if abs(difference) <= max(tolerance_ps, tolerance_share * abs(block[0])):
+            counts["agree"] += 1
+            if report:
+                lines.append(f"PASS {name}: model {model[0]:.2f}, block {block[0]:.2f}")
+            continue
+        way = "more" if difference * safer_sign(key) > 0 else "less"
+        if worst[way] is None or abs(difference) > abs(worst[way][0]):
+            worst[way] = (difference, name)
+        if way == "more":
+            lines.append(f"MORE {name}: {text}")
+            counts["more"] += 1
+        else:
+            lines.append(f"FAIL {name}: {text}, less than the block needs")
+            counts["failed"] += 1
+    summary = f"{label}: {counts['agree']} arcs agree, {counts['more']} ask more, {counts['failed']} fail"
+    for way, words in (("more", "most more"), ("less", "most less")):
+        if worst[way]:
+            summary += f"; {words} {worst[way][0]:+.2f} ps at {worst[way][1][len(label) + 1:]}"
+    return counts, lines, summary
 
 
 def main():
@@ -375,7 +589,7 @@ def main():
     parser.add_argument("--tolerance-share", type=float, default=0.01)
     parser.add_argument("--all", action="store_true", help="print the arcs that agree too")
     parser.add_argument("--case", action="store_true",
-                        help="bad input: one arc altered in a copy of the first mode's and corner's model "
+                        help="bad inputs: arcs altered in copies of the first mode's and corner's model "
                              "(needs --reuse)")
     options = parser.parse_args()
 
@@ -383,6 +597,21 @@ def main():
     work = os.path.abspath(options.work or os.path.join(views, "logs", "arcs"))
     os.makedirs(work, exist_ok=True)
     libs = os.path.abspath(options.libs or views)
+
+    if not options.reuse:
+        try:
+            for corner in options.corners:
+                register_libraries(corner, work)
+        except (OSError, Failed) as error:
+            print(f"FAIL {error}")
+            print("0 passed, 1 failed")
+            return 1
+    try:
+        widths = {corner: width_checks(corner, work) for corner in options.corners}
+    except (OSError, Unreadable, Failed) as error:
+        print(f"FAIL {error}")
+        print("0 passed, 1 failed")
+        return 1
 
     sdcs = {mode: model_sdc(views, mode, work) for mode in options.modes}
     jobs = []
@@ -394,25 +623,21 @@ def main():
                      dict(base, ARCS_SDC=os.path.join(views, f"{DESIGN}_{options.modes[0]}.sdc"),
                           ARCS_OUT=os.path.join(work, f"slews_{corner}.tsv"))))
         for mode in options.modes:
+            timed = dict(base, ARCS_SDC=sdcs[mode][0], ARCS_LIBS=os.path.join(work, "liberty"),
+                         ARCS_SLEWS=os.path.join(work, f"slews_{corner}.tsv"))
             jobs.append((f"figures_{mode}_{corner}", FIGURES_TCL,
-                         dict(base, ARCS_SDC=sdcs[mode][0], ARCS_HELD=" ".join(sdcs[mode][1]),
-                              ARCS_LIBS=os.path.join(work, "liberty"),
-                              ARCS_SLEWS=os.path.join(work, f"slews_{corner}.tsv"),
+                         dict(timed, ARCS_HELD=" ".join(sdcs[mode][1]),
                               ARCS_OUT=os.path.join(work, f"figures_{mode}_{corner}.tsv"))))
+            pulse_pins = " ".join(f"{cell} {pin}" for cell, (pin, _, _) in sorted(widths[corner].items()))
+            jobs.append((f"clocks_{mode}_{corner}", CLOCKS_TCL,
+                         dict(timed, ARCS_WIDTHS=pulse_pins, ARCS_OUT=os.path.join(work, f"clocks_{mode}_{corner}.tsv"))))
 
     problems = []
     if not options.reuse:
-        try:
-            for corner in options.corners:
-                register_libraries(corner, work)
-        except (OSError, Failed) as error:
-            print(f"FAIL {error}")
-            print("0 passed, 1 failed")
-            return 1
         slew_jobs = [job for job in jobs if job[0].startswith("slews_")]
-        figure_jobs = [job for job in jobs if job[0].startswith("figures_")]
+        timed_jobs = [job for job in jobs if not job[0].startswith("slews_")]
         with concurrent.futures.ThreadPoolExecutor(options.jobs) as pool:
-            for batch in (slew_jobs, figure_jobs):
+            for batch in (slew_jobs, timed_jobs):
                 futures = [pool.submit(run_timer, name, tcl, environment, work, 1) for name, tcl, environment in batch]
                 for future in futures:
                     try:
@@ -433,36 +658,41 @@ def main():
         try:
             slews = read_slews(os.path.join(work, f"slews_{corner}.tsv"))
             figures = read_figures(os.path.join(work, f"figures_{label}.tsv"))
+            clock_figures, specified = read_clocks(os.path.join(work, f"clocks_{label}.tsv"), widths[corner])
+            figures.update(clock_figures)
             arcs = read_model(path, slews, *sdcs[mode][2:])
         except (OSError, Unreadable, KeyError, ValueError) as error:
-            return 0, 1, [f"FAIL {label}: {type(error).__name__} {error}"]
-        return compare(label, arcs, figures, options.tolerance_ps, options.tolerance_share, options.all)
+            return {"agree": 0, "more": 0, "failed": 1}, [f"FAIL {label}: {type(error).__name__} {error}"], \
+                f"{label}: unreadable"
+        return compare(label, arcs, figures, specified, options.tolerance_ps, options.tolerance_share, options.all)
 
     if options.case:
-        return altered_arc_case(judge, options.modes[0], options.corners[0], libs, work)
+        return altered_arc_cases(judge, options.modes[0], options.corners[0], libs, work)
 
-    total_passed = total_failed = 0
+    totals = {"agree": 0, "more": 0, "failed": 0}
+    summaries = []
     for mode in options.modes:
         for corner in options.corners:
-            passed, failed, lines = judge(mode, corner, os.path.join(libs, f"{DESIGN}_{mode}_{corner}.lib"))
+            counts, lines, summary = judge(mode, corner, os.path.join(libs, f"{DESIGN}_{mode}_{corner}.lib"))
             for line in lines:
                 print(line)
-            print(f"{mode}_{corner}: {passed} arcs agree, {failed} differ")
-            total_passed += passed
-            total_failed += failed
-    print(f"{total_passed} passed, {total_failed} failed")
-    return 1 if total_failed else 0
+            summaries.append(summary)
+            for name in totals:
+                totals[name] += counts[name]
+    for summary in summaries:
+        print(summary)
+    print(f"{totals['agree'] + totals['more']} passed ({totals['more']} of them ask more of the top), "
+          f"{totals['failed']} failed")
+    return 1 if totals["failed"] else 0
 
 
-# bad input: one setup arc of a copy of a model raised by 20 ps must be reported, and nothing else
-CASE_ARC = ("ft_rd_data[0]", "setup_rising", "rise_constraint", 20.0)
+# Bad inputs: a setup arc of a copy of a model lowered by 20 ps, and the earliest clock insertion of
+# another copy raised by 20 ps, must each be reported as asking less, and nothing else.
+CASES = (("setup_arc", "ft_rd_data[0]", "setup_rising", "rise_constraint", -20.0, " in ", " max:"),
+         ("clock_insertion", "core_clk", "min_clock_tree_path", "cell_rise", 20.0, " clock insertion min", ":"))
 
 
-def altered_arc_case(judge, mode, corner, libs, work):
-    pin, timing_type, table, shift = CASE_ARC
-    source = os.path.join(libs, f"{DESIGN}_{mode}_{corner}.lib")
-    copy = os.path.join(work, "case", os.path.basename(source))
-    os.makedirs(os.path.dirname(copy), exist_ok=True)
+def altered_copy(source, copy, pin, timing_type, table, shift):
     text = open(source).read()
     start = text.index(f'pin("{pin}")')
     end = text.find("pin(", start + 4)
@@ -472,19 +702,28 @@ def altered_arc_case(judge, mode, corner, libs, work):
     shifted = re.sub(r"-?\d+(?:\.\d+)?", lambda match: f"{float(match.group()) + shift:g}", text[values:close])
     open(copy, "w").write(text[:values] + shifted + text[close:])
 
-    _, _, before = judge(mode, corner, source)
-    _, _, after = judge(mode, corner, copy)
-    new = [line for line in after if line.startswith("FAIL") and line not in before]
-    ours = [line for line in new if line.startswith(f"FAIL {mode}_{corner} {pin} in ") and " max:" in line]
-    if ours and len(ours) == len(new):
-        print(f"case altered_arc: caught: {ours[0]}")
-        print("1 passed, 0 failed")
-        return 0
-    print(f"case altered_arc: FAIL, {len(new)} new failures, {len(ours)} of them on {pin} ({copy})")
-    for line in new[:5]:
-        print(line)
-    print("0 passed, 1 failed")
-    return 1
+
+def altered_arc_cases(judge, mode, corner, libs, work):
+    source = os.path.join(libs, f"{DESIGN}_{mode}_{corner}.lib")
+    _, before, _ = judge(mode, corner, source)
+    failed = 0
+    for name, pin, timing_type, table, shift, part, ending in CASES:
+        copy = os.path.join(work, "case", name, os.path.basename(source))
+        os.makedirs(os.path.dirname(copy), exist_ok=True)
+        altered_copy(source, copy, pin, timing_type, table, shift)
+        _, after, _ = judge(mode, corner, copy)
+        new = [line for line in after if line.startswith("FAIL") and line not in before]
+        ours = [line for line in new if line.startswith(f"FAIL {mode}_{corner} {pin}{part}") and ending in line
+                and "less than the block needs" in line]
+        if ours and len(ours) == len(new):
+            print(f"case {name}: caught: {ours[0]}")
+        else:
+            print(f"case {name}: FAIL, {len(new)} new failures, {len(ours)} of them on {pin} ({copy})")
+            for line in new[:5]:
+                print(line)
+            failed += 1
+    print(f"{len(CASES) - failed} passed, {failed} failed")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Bad inputs for the views check: the abstract without one pin, and a fast model with the slow arcs
+# Bad inputs for the views check: the abstract without one pin, a fast model with the slow arcs, and a
+# reset pin with a setup arc
 set -u
 views=${1:?usage: views_check_bad.sh VIEWS_FOLDER}
 cases=$views/logs/cases
@@ -51,5 +52,18 @@ if ! grep -q '^library (pme_top_func_FF)' "$cases/lib_corner/pme_top_func_FF.lib
 fi
 judge lib_corner '^FAIL lib func corners: '
 
-echo "views check cases: $((2 - failed)) passed, $failed failed"
+# A reset is bounded from its pin alone, so its pin must carry no arc; this copy gives it a setup arc.
+copy_views reset_arc pme_top_func_SS.lib
+awk '{print} /^    pin\("core_rst_n"\) \{$/ {
+  print "      timing() {"; print "        related_pin : \"core_clk\";"; print "        timing_type : setup_rising;"
+  print "        rise_constraint(scalar) {"; print "          values(\"0\");"; print "        }"; print "      }"
+}' "$views/pme_top_func_SS.lib" > "$cases/reset_arc/pme_top_func_SS.lib"
+if [ "$(grep -c 'timing_type : setup_rising' "$cases/reset_arc/pme_top_func_SS.lib")" -ne \
+     $(( $(grep -c 'timing_type : setup_rising' "$views/pme_top_func_SS.lib") + 1 )) ]; then
+  echo "case reset_arc: FAIL, the copy does not have one arc more"
+  exit 1
+fi
+judge reset_arc '^FAIL lib func SS: .*bounded from the pin alone have arcs: core_rst_n'
+
+echo "views check cases: $((3 - failed)) passed, $failed failed"
 [ $failed -eq 0 ]
