@@ -21,6 +21,7 @@ COLOURS = {
     "st_clk": "#2a9d6e",
     "clock": "#202020",
     "none": "#b0b0b0",
+    "spare": "#c0306a",
     "core_area": "#f0f0f0",
     "macro": "#ebe5d6",
     "outline": "#303030",
@@ -35,6 +36,8 @@ LEGEND = [
     None,
     ("clock", "clock network: port and tree buffers, scan clock muxes, clock gates, {:,} cells"),
     ("none", "no domain: tie cells, scan enable and scan mode logic, {:,} cells"),
+    None,
+    ("spare", "spare cells for a metal-only change, in groups with their tie cells, {:,} cells"),
 ]
 NOTES = [
     "Logic is shaded by the nearest register that it drives, else by the nearest one that drives it.",
@@ -371,7 +374,7 @@ def main():
 
     # layers in drawing order
     core_layer = picture.layer(COLOURS["core_area"])
-    classes = ["none", "core_clk", "ft_clk", "st_clk", "clock"]
+    classes = ["none", "core_clk", "ft_clk", "st_clk", "clock", "spare"]
     class_layers = {name: picture.layer(COLOURS[name]) for name in classes}
     macro_layer = picture.layer(COLOURS["macro"], COLOURS["outline"], 2)
     outline_layer = picture.layer(COLOURS["outline"])

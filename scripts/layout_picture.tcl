@@ -27,6 +27,8 @@ foreach inst [$block getInsts] {
   set name [$master getName]
   if {[$master isBlock]} {
     set type macro
+  } elseif {[string match spare_* [$inst getName]]} {
+    set type spare
   } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
     set type physical
   } elseif {[regexp {^TIE} $name]} {
@@ -222,7 +224,9 @@ foreach inst [$block getInsts] {
     puts $table "macro\t$name\t[[$inst getMaster] getName]\t[join [box_um [$inst getBBox]] \t]\t[join $clocks { }]"
     continue
   }
-  if {[dict exists $clock_cells $inst]} {
+  if {$type eq "spare"} {
+    set class spare
+  } elseif {[dict exists $clock_cells $inst]} {
     set class clock
   } elseif {[dict exists $domain_of $inst]} {
     set class [dict get $domain_of $inst]
@@ -237,6 +241,6 @@ foreach inst [$block getInsts] {
 close $table
 
 puts "layout picture: logic by fan-out $by_fanout, by fan-in $by_fanin"
-foreach class [concat $domains clock none] {
+foreach class [concat $domains clock none spare] {
   puts "layout picture: $class [expr {[dict exists $count $class] ? [dict get $count $class] : 0}] cells"
 }
