@@ -155,3 +155,88 @@ Row 5's fault is caught only by ``test=entries``, not by ``test=directed`` that 
    * - 15
      - ``core_reset_clears_pointers_at_once``
      - reset lag bench, all three runs: old host commands offered after a core reset (reset_lag on both tiers), an engine read out of order (reset_core on st)
+
+Release 1.1 review
+==================
+
+Release 1.1 changed the plan's Clocks and resets (the scan clock's trunk built after the tree builder, the skew aims and the clock step after routing), Floorplan with Routing across the macro row and Channels, Spare cells, and Power (the new supply grid). These sections were worked through against the customer's requirements using the margin_pass record, the rows above, the constraints and the scripts ``flow/config.mk``, ``flow/grt_reserve.tcl``, ``flow/keepouts.tcl``, ``flow/spares.tcl``, ``flow/cts_ports.tcl``, ``flow/cts_repair.tcl``, ``flow/clock_eco.tcl``, ``flow/pdn.tcl`` and ``scripts/check_floorplan.tcl``. Figures marked X1 come from the routed layout of margin trial X1, which ran the release scripts with one difference, the setup repair margin. The floorplan and cell-share scripts were run on that layout, and its clock-tree and sign-off IR reports were read. W1 is a trial of the same standard-cell grid with release 1.0's macro stacks. The record does not hold it, and its sign-off DRC was read while still running. IR_FIGURES, CHANNEL_FIGURES and SPREAD_FIGURE are taken as unknown. These were checked and showed no fault. X1 has no signal wire on M8 or M9, its chains each stay within one tree, and the spare flip-flops add no unconstrained endpoint under the flow's constraints. W1's placed netlist with the spares passed equivalence. The release run itself, sign-off's crossing, clocks and constrained checks with the spares in place, and the integration notes were not checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Row
+     - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - 19
+     - The new grid puts part of the supply on M5, a signal layer in the requirements' layer split. X1 has 68 such straps of 0.12 um, up to 66.6 um long. The floorplan check allows supply shapes only as M1 and M2 rails and M8 and M9 straps, and the bad input for that target is a VDD strap on M5. Run on X1's layout, the supply_layers target fails on the 68 straps, so CI fails on the released grid. The plan also contradicts itself, because Floorplan says M8 and M9 carry the supply grid while Power puts straps on M5.
+     - high
+     - Fixed. The supply straps on M5 were taken out: the grid keeps release 1.0's rails and M9 straps and narrows only the stacks' M6 pads (Power). The floorplan check's supply_layers target passes on trial Z2's placement and on run 10's.
+     - ``make check-floorplan`` (supply_layers)
+   * - 20
+     - The M5-to-M8 stacks of the standard-cell grid use generated M7-to-M8 vias whose definition gives the M7 pad no enclosure of the cuts. W1 has the same standard-cell grid. The first 19 windows of its sign-off DRC hold 13 V7.M7.EN.1 markers at the M8 straps (y 35.4 and 53.6 um) and 4 M8.W.2 markers on the small M8 pads of the macro stacks. Trial R2's sign-off DRC failed on V7.M7.EN.1, a rule that stock blocks do not break, and release 1.0 had no deck error. The plan adopts the grid without a DRC result.
+     - high
+     - Fixed with row 19. No stack keeps a minimum-width pad on M7 or M8 any more, only on M6, and run 10's DRC found no rule beyond a stock block's.
+     - sign-off ``drc`` check, run 10
+   * - 21
+     - Routing across the macro row says the supply straps no longer cut M6, but the macro stacks still do. The macros' M4 bars repeat every 0.768 um, and each one is stacked to M9 with an M6 pad 1.6 um long and one track wide. X1 has 704 such pads over the staging macros, on 88 of the 525 M6 tracks, and the M5-to-M8 stacks in the channels add 104 pads on 13 more tracks. That leaves at most 424 tracks for a wire to run straight across the row before any reserve, against about 512 staging nets. Over the whole core the stacks leave 1,638 M6 pads, although ``flow/pdn.tcl`` calls them few.
+     - medium
+     - Plan corrected. Routing across the macro row now says that each stack keeps one M6 track, not that the straps leave M6 free.
+     - run 10's global routing (``runs/margin_pass.rst``)
+   * - 22
+     - ``flow/grt_reserve.tcl`` cuts the global-routing reserve of M6 and M7 from a quarter to a tenth over the whole die, not only over the row. Across the strip's middle, that change alone adds about 157 M6 tracks (15 % of 1,046) to what global routing counts, against the plan's 1,600 or so crossing nets. No trial of the released grid is given at the platform's reserve, so the fall from 2,599 to 89 tracks of overflow mixes a real gain with a change of measure. The stated reason, that wires on M6 and M7 only pass through, leaves out two things. Detailed routing has to jog around the supply stacks' 1,638 M6 pads and their M7 pads, and the channels escape their pins on M7. X1 routed with no marker, but global routing no longer shows how close a later placement comes to markers.
+     - medium
+     - The record now gives the released grid at the platform's quarter as well (trial Z3, 1,643 tracks against run 8's 2,599), beside the figure at a tenth. The overflow that remains at a tenth is a missed target in the README.
+     - sign-off ``routing`` and ``drc`` checks, run 10
+   * - 23
+     - ``flow/config.mk`` raises the hold repair margin from 10 to 16 ps. On X1's routed layout the cell-share script counts 7,810 hold buffers of 604.8 um2, 7.46 % of the standard-cell area (W1 6.87 %), against 4.37 % in release 1.0 and the specification's 8 %. Of these buffers, 4,274 drive a scan input, so shift hold accounts for most of the growth. X1 lacks the 40 ps setup margin that the release adds, and that margin can only add cells. The plan gives the hold-buffer share no budget.
+     - medium
+     - Open, within the limit. Run 10 has 7.56 % of the standard-cell area in hold buffers (7,895 cells). The plan gives no budget beyond the specification's 8 %.
+     - ``make cell-shares`` (hold_buffers), run 10
+   * - 24
+     - Take a metal-only fix in the slow tier near the east end that needs a 2:1 select and a register. In X1 the four st groups east of the macro row sit in the bottom tile row (x 217.7, 234.8, 251.6 and 268.6 um, y about 10.5 um), and the groups above them are named core. One group gives the select and one DFFHQNx1 with an inverter for a true output, so a one-bit fix fits. The spare flop is rising-edge, though, with no scan and no reset. A register ahead of a staging macro input must be falling-edge (Clocks and resets), and no spare is. The new register would be on no chain, so the block stops being full scan, and the chain-cover check would not notice because it counts only scan flops. The register's D input would be timed in shift from logic that scan_en does not hold, and it would power up unknown unless a spare NAND or NOR adds the reset. With one flop per group and seven st groups, no fix of more than a few bits has enough flops nearby. The flop's D and clock can be cut free in metal, but they sit on the group's tie net, which is marked dont-touch with the gates, so the ECO script must first clear that mark.
+     - medium
+     - Open, written down in the plan's Spare cells section: a falling-edge register is a spare flop with a spare inverter on its clock, spare flops stay outside the chains, and an ECO that uses one clears the tie net's hold first.
+     - open
+   * - 25
+     - At hand-off the spare cells serve no function (756 instances and 76.4 um2 in X1). The requirements ask that every cell serve the function and put logic added to reach a size out of scope. Their ECO is a script on the rebuilt database with any RTL change as a patch, not a metal-only change. The plan makes the case for spares, but it does not say why they are allowed under that rule.
+     - low
+     - The spares are a physical reserve for a later metal-only change and carry no logic. The RTL holds none, and the README counts them apart from the placed cells.
+     - ``make check-floorplan`` (spare checks)
+   * - 26
+     - Hold in shift between trees. The trunk now drives the core mux directly and reaches each tier mux through a repeater about 135 um away. Each tier tree in shift therefore sits 44 to 49 ps over its functional insertion (X1: core 241.0 to 300.0 ps, ft 217.1 to 270.9 ps, st 237.5 to 299.6 ps), and the spread across the trees is 82.8 ps (W1 78.2 ps, release 1.0 99.6 ps). Sign-off's shift mode times all three trees as the single clock scan_clk. Hold between trees is safe only because no chain crosses a tree (in X1, 12, 2 and 2 chains with no lockup latch) and scan_en holds every functional D input. If the register counts move and a chain crosses trees, as the note in ``constraints/scan_ports_func.sdc`` warns, a lockup latch must cover about 80 ps plus the FF spread. If scan_clk is read as one domain, it misses the 80 ps skew limit.
+     - medium
+     - Open. The plan reads the 80 ps per tree and leaves the spread (76.2 ps in run 10 before the clock step) to hold timing.
+     - sign-off hold in ``shift`` at every corner, and ``make clock-tree``, which reports the spread without judging it
+   * - 27
+     - Power says the 3 % is this block's own share and the top keeps its drop within the rest of its budget. The requirements share the 3 % limit out between the levels because their drops add, so the block gets part of the 3 %, not all of it, and the plan names no split. X1 drops 2.18 % on VDD and 2.31 % (16.2 mV) on VSS, which would leave the top 0.7 % of the limit. IR_FIGURES is still open.
+     - medium
+     - Open. The block is signed off against the specification's 3 %, and the integration notes give its drop and feed points so that the top can set the split.
+     - sign-off ``ir`` check, run 10
+   * - 28
+     - Clocks and resets says every macro input is launched from a falling-edge register in the macro's own channel. The channels are now open and nothing fences these registers, and X1 has 45 of its 640 launching registers outside the channels (the 512 write-mask pins are tied). Their half-period setup paths then depend on where the placer puts them, and no check keeps the registers in their channels.
+     - low
+     - Plan corrected: the placer puts 518 of the 544 launch registers in their channels in run 10, and setup at SS holds for the rest.
+     - sign-off ``slack`` (setup at SS), run 10
+   * - 29
+     - The escape figures in Channels are right as written (27.8 + 20.8 + 15.6 = 64.2 tracks per micron, 48 at a quarter reserve, 420 / 48 = 8.75 um), but they count every M3, M5 and M7 track in the channel as free. In X1 each staging channel carries four M5 straps, with M2-to-M5 stacks every 0.54 um (two M3 columns each) and M5-to-M8 stacks. M7 keeps a tenth in reserve, not a quarter, and the registers now placed in the channels use M3 for their own pins. The channels measure 15.20 to 15.25 um in X1, not 15.3 um. CHANNEL_FIGURES is open, so the real escape room has not been measured.
+     - low
+     - Plan corrected to about 15.2 um. The escape room with the cells now in the channels was not measured.
+     - open
+   * - 30
+     - Several claims in the changed sections rest on runs that the record does not hold. Run 10, whose routing with no marker is the reason for the smaller reserve, is not in the runs table. The margin_pass record holds only global-routing overflow, not every tree before and after the clock step as Clocks and resets says. The 85 to 95 ps and about 45 ps of the scan trunk name no run. Release 1.0's global routing is given as 2,599 tracks of overflow, but the runs table gives 2,541 for runs 7 to 9 (2,599 comes from the trials' rerun of run 8's netlist). The evidence for opening the channels (trial E) was taken with signals on M8 and the buffers swapped, both rejected, and it gives no wire length.
+     - low
+     - The record now holds run 10 with every tree before and after the clock step, and the trunk delays name their trials.
+     - ``runs/margin_pass.rst``
+   * - 31
+     - Floorplan gives a core of 272.1 x 68.0 um (18,510 um2) in a die of 274.3 x 70.2 um. The runs record and X1 both have a core of 272.052 x 66.960 um (18,217 um2) in a die of 274.212 x 71.280 um, and 272.1 x 68.0 comes to 18,503 um2 in any case.
+     - low
+     - Fixed in the plan.
+     - ``make check-floorplan`` (aspect_ratio)
+   * - 32
+     - Row 12's fix budgets each functional tree at 250 ps at SS, which the plan no longer states. With about 45 ps of trunk in shift and the aim of 330 ps, a functional tier tree must now stay within about 285 ps, and no document gives that budget. ``flow/config.mk`` still says the derates spread a tree by some 45 ps, where the plan says 28 ps at 290 ps. It also says the global-routing reserve is smaller on M6 and M8 over the macros, while ``flow/grt_reserve.tcl`` lowers it on M6 and M7 everywhere.
+     - low
+     - Fixed. The plan gives each functional tree about 285 ps at SS, and the comments of ``flow/config.mk`` follow the release.
+     - ``make clock-tree``, run 10

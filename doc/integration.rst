@@ -191,6 +191,13 @@ The static IR-drop limit of 3 % per rail is this block's own share. The top must
 
 The block is fed from supply bumps on its M9 straps: two rows over the standard cells, and a pad of each rail over every macro, where most of the current is drawn. The drop analysis feeds the block at exactly these points, which ``signoff/pme_top.toml`` lists under ``[power]``, so the top's bump map must put a bump over each of them. The analysis holds every one of these points at the ideal supply, so the drop of the top's grid and bumps up to them is not in the block's figure.
 
+Spare cells
+===========
+
+The layout holds 54 groups of spare cells for a later metal-only change, 702 cells and 54 tie cells (76.4 um2, about 1 % of the standard-cell area). Each group has three inverters, three buffers, two NAND2, two NOR2, an AOI22, an AO22 and a DFFHQN, all RVT, and a TIELO whose output holds every input of the group. The kit has no 2:1 multiplexer, so the AO22 with a spare inverter on its select serves as one. No spare output drives anything, no spare is on a scan chain, and the gates and tie cells carry the don't-touch mark.
+
+Every spare's instance name matches ``spare_<domain>_<NN>_<kind>_<n>``, and its tie net ``spare_<domain>_<NN>_low``, where the domain (``core``, ``ft`` or ``st``) is the clock domain with most registers around the group. A later sign-off of a metal-only change can except them from its ``[frozen]`` table with the single pattern ``spare_*``. A spare flip-flop is rising-edge, without scan or reset: a falling-edge register takes a spare inverter on its clock, and a register added this way stays outside the scan chains. The groups' places are in the hand-off DEF and netlist, and ``make check-floorplan`` checks the ties, names, domains, area and scan of every spare.
+
 Views
 =====
 

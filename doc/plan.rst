@@ -108,15 +108,19 @@ An unloaded swap is bound by the slow tier's read-return channel, 64 lines of tw
 Clocks and resets
 =================
 
-Each functional clock enters on its pin and passes one ``clock_mux`` beside the pin, which selects ``scan_clk`` while ``scan_mode`` is 1. The three trees are rooted at their pins: core_clk at the north centre, ft_clk on the south edge about a quarter of the way from the west end, st_clk about a quarter of the way from the east end. ``scan_clk`` enters beside ``core_clk``, so no mux is more than about 140 um from it. Each functional tree is budgeted at 250 ps of insertion at SS, under the limit of 350 ps, because in shift the scan clock's trunk to the tier muxes comes on top.
+Each functional clock enters on its pin and passes one ``clock_mux`` beside the pin, which selects ``scan_clk`` while ``scan_mode`` is 1. The three trees are rooted at their pins: core_clk at the north centre, ft_clk on the south edge about a quarter of the way from the west end, st_clk about a quarter of the way from the east end. ``scan_clk`` enters beside ``core_clk``, so the core mux is close to it and each tier mux about 135 um away.
 
-Every clock port drives a buffer at its pin, and each mux stands beside its port's buffer. Without them the slow clock's port drove a long wire to a mux that the placer had put far from the pin, which cost about 60 ps. The macros' clock pins stay on the clock nets while the trees are built, so the tree builder balances them with their registers. Skew and insertion are measured at SS on the extracted layout, at every register and macro clock pin of a domain (``make clock-tree``). Skew is counted from the earliest early arrival to the latest late one, with the 5 % derates and without crediting the common path, because the top may place a capture register of any domain anywhere behind these trees, and the macros have typical-only views whose clock pins we do not want to hide. On run 7's layout the derates took 28 ps of core_clk's 80.5 ps, and the rest (52 ps) was real imbalance. The tree builder's own bound is set to 30 ps. A tighter bound of 25 ps or 20 ps made the builder delay the scan trunk by another 80 ps, which put every tree over 350 ps in shift.
+Every clock port drives a buffer at its pin, and each mux stands beside its port's buffer. Without them the slow clock's port drove a long wire to a mux that the placer had put far from the pin, which cost about 60 ps. The macros' clock pins stay on the clock nets while the trees are built, so the tree builder balances them with their registers.
 
-The tree builder balances the branch behind a clock gate against the rest of its tree only coarsely. After routing, each gate whose registers arrive later than the latest free register of its tree is moved to an earlier tap of the same tree within 25 um (``flow/clock_eco.tcl``), and only the nets whose pins change are routed again. Copying the widely spread gates before the tree, by our own script or by the tree builder, was tried first and left the router with 21 to 69 unresolved markers each time, because the layout routes clean only narrowly (``runs/closure_pass.rst``).
+The scan clock's path to the muxes is built by us, after the trees (``flow/cts_repair.tcl``). The tree builder treats it as one more tree: it buffered the port net and copied the port buffer, and its trunk reached the tier muxes 113 ps after the scan pin in trial R2 and 127 ps in run 8, where the st tree in shift came to 348.7 ps against the limit of 350. Its buffers are taken out again. The port buffer goes back under its pin and drives the core mux directly and one repeater for each tier mux, placed halfway along a path that runs along the top rows and then south past the end of the macro row, where there are rows. That takes each tier tree in shift to about 45 ps over its functional insertion, so each functional tree is budgeted at about 285 ps at SS, within the 330 ps aim in shift.
 
-In shift, each of the three trees is a clock domain of its own, and the 80 ps limit applies to each tree. Every scan chain lies within one tree (twelve in core, two in each tier), so no chain crosses between trees, and the spread across the three trees (about 100 ps) is left to hold timing, which sign-off checks in shift at every corner.
+Skew and insertion are measured at SS on the extracted layout, at every register and macro clock pin of a domain (``make clock-tree``). Skew is counted from the earliest early arrival to the latest late one, with the 5 % derates and without crediting the common path, because the top may place a capture register of any domain anywhere behind these trees, and the macros have typical-only views whose clock pins we do not want to hide. The derates alone give about a tenth of the insertion, some 28 ps at 290 ps. The tree builder's own bound is set to 30 ps. A tighter bound of 25 ps or 20 ps made the builder delay the scan trunk by another 80 ps in release 1.0. The release aims at 72 ps of skew and 330 ps of insertion for every tree in both modes as the trees are built, 10 % and 20 ps inside the specification's limits.
 
-Every staging macro takes its write clock from one tier's tree and its read clock from the other's, whose roots lie at opposite ends of the strip. Every macro input is launched from a falling-edge register in the macro's own channel. That gives half a period of hold margin against the macros' 50 ps hold time and leaves half a period for a short setup path.
+The tree builder balances the branch behind a clock gate against the rest of its tree only coarsely. After routing, each gate whose registers arrive later than the latest free register of its tree is moved to an earlier tap of the same tree within 25 um (``flow/clock_eco.tcl``), and only the nets whose pins change are routed again. In release 1.0 this step carried core_clk from 80.5 to 71.8 ps. The trees now meet the aim without it, and it stays as a scripted stage that adds what margin it can find (``runs/margin_pass.rst`` gives every tree before and after it).
+
+In shift, each of the three trees is a clock domain of its own, and the 80 ps limit applies to each tree. Every scan chain lies within one tree (twelve in core, two in each tier), so no chain crosses between trees, and the spread across the three trees (76.2 ps in run 10 before the clock step, 99.6 ps in release 1.0) is left to hold timing, which sign-off checks in shift at every corner.
+
+Every staging macro takes its write clock from one tier's tree and its read clock from the other's, whose roots lie at opposite ends of the strip. Every macro input is launched from a falling-edge register, which the placer puts in the macro's own channel (518 of the 544 in run 10). That gives half a period of hold margin against the macros' 50 ps hold time and leaves half a period for a short setup path.
 
 Large register groups (entry bitmaps and pages, held requests, FIFO words, staging registers) are clock gated through ``clock_gate``, whose test enable is ``scan_en``. The flow's SDC leaves ``scan_en`` and ``scan_mode`` free, so that placement, the clock tree and repair see the shift paths through the gated registers. Only the sign-off mode files hold them by case analysis.
 
@@ -148,18 +152,45 @@ Floorplan
 
 The outline is a 4:1 strip. Its height is set by the CXL transaction layer to the north and the two memory controllers to the south.
 
-- The eight staging macros form one row flush with the south edge at the centre, in mirrored pairs whose pin edges face a shared channel of about 15 um. Each channel holds its macros' input and output registers. The row start and the channel widths are set to a few nanometres so that every macro pin edge lies at an offset from the M4 and M5 tracks at which the router reaches the pins cleanly. The fast-to-slow buffer takes the west half of the row and the slow-to-fast buffer the east half, so each buffer's writer is near.
-- The fast-tier pins take the south edge west of the macro row and the slow-tier pins the east side. The tier logic sits above its pins.
+- The eight staging macros form one row flush with the south edge at the centre, in mirrored pairs whose pin edges face a shared channel of about 15 um. The row start and the channel widths are set to a few nanometres so that every macro pin edge lies at an offset from the M4 and M5 tracks at which the router reaches the pins cleanly. The fast-to-slow buffer takes the west half of the row, above the fast tier's read-return pins that fill it, and the slow-to-fast buffer the east half, above the slow tier's read-return pins.
+- The fast-tier pins take the south edge west of the centre and the slow-tier pins the east half, each with its write data at the outer end and its read returns towards the middle. The tier logic sits above its pins.
 - The two descriptor-queue macros stand against the north edge east of the host pins and east of the staging row, pins facing the core logic. Above the middle of the staging row they would leave a 12 um gap for the 1,600 or so nets that cross the strip's middle, which overflowed global routing.
 - The match table and host pipeline fill the north centre above the macro row, fed from the host pins.
-- Supply rails are on M1 and M2, with straps on M9 and via stacks down to the rails, and an M8/M9 ring in the die margin that ties the straps together. M8 carries no strap over the core: M8 runs along the rails, so an M8 strap blocks the stacks of every rail under it. Signals route on M1 to M7.
+- Signals route on M2 to M7. M8 and M9 carry the supply grid (Power).
 
-The starting utilization is 53 %, counted as standard cells and macros over the core area on the scan-swapped netlist at the floorplan. With 16 entries that gives a core of 272.1 x 68.0 um (18,510 um2) in a die of 274.3 x 70.2 um. The macro area is 2,969 um2 (eight two-clock macros of 8.36 x 33.6 um and two single-port macros of 16.72 x 21.6 um). The macro row is 8 x 8.36 um of macros plus four channels, about 110 um wide.
+The starting utilization is 53 %, counted as standard cells and macros over the core area on the scan-swapped netlist at the floorplan. With 16 entries that gives a core of 272.052 x 66.960 um (18,217 um2) in a die of 274.212 x 71.280 um. The macro area is 2,969 um2 (eight two-clock macros of 8.36 x 33.6 um and two single-port macros of 16.72 x 21.6 um). The macro row is 8 x 8.36 um of macros plus four channels, about 128 um wide.
+
+Routing across the macro row
+----------------------------
+
+The macros block M1 to M4, so over the row M6 is the only horizontal signal layer, with 525 tracks (pitch 0.064 um) in the row's height of 33.6 um. Each staging buffer is written from one tier and read from the other, and the tiers' pins lie in opposite halves of the south edge, so each 256-bit read bus of a buffer crosses the middle of the strip on its way to the other tier's write pins at the far end. That makes about 512 nets across the middle, besides the core logic's own.
+
+Over the row, these nets have M6 alone, which is why release 1.0 ended global routing with 2,599 tracks of overflow, 2,002 of them on M6. Most of the crossing has to go above the row, where M2, M4 and M6 are all free, and what stays in the row must find M6 tracks that nothing else takes. Three things now give it those tracks.
+
+- The supply stacks keep a minimum-width M6 pad on the track grid. Release 1.0 stacked each M9 strap straight down to every rail and every macro supply bar with an M6 pad as wide as the strap, 1.6 um, so every 4 um a column of pads took about a quarter of the M6 tracks. Each pad now takes one track (Power).
+- Global routing keeps a tenth of M6 and M7 in reserve instead of a quarter (``flow/grt_reserve.tcl``). No cell has a pin above M2, so on these layers detailed routing passes wires through and steps around the supply pads. The figures at the platform's quarter are given beside them in ``runs/margin_pass.rst``.
+- The channels are open to the placer, which shortened the wire.
+
+Swapping the two buffers' halves of the row, or moving each tier's read pins to the far end of its half, was tried and made the crossing worse (``runs/margin_pass.rst``), so the pin order stays as in release 1.0.
+
+Channels
+--------
+
+A staging channel faces two macros, each with 210 signal pins on its M4 edge: 64 each of write data, write mask and read data, the two 7-bit addresses, the two enables and the two clocks. The 420 pins of a channel leave it on M3, M5 and M7, which give about 48 tracks per micron of channel width at the platform's reserve, so pin escape alone needs about 9 um. The channels keep their width of about 15.2 um, which the pin edges' track offsets fix to a few nanometres; narrower channels were not tried. The placer may fill them like any other area. In run 10 each staging channel holds 1,730 to 2,110 cells, 300 to 370 of them registers, among them 518 of the 544 registers that launch the macros' inputs. The read data's capture registers stand near the other tier's write pins. Release 1.0 kept every channel at half density, and the placer then put almost nothing but buffers and inverters in them.
 
 Pins
 ----
 
 There are 1,365 signal pins: 201 on the north edge (166 functional and 35 for scan) and 1,164 on the south edge, 582 for each tier.
+
+Spare cells
+-----------
+
+A block is often asked for a small fix after hand-off, and a metal-only change keeps the base layers. The fixes such a change makes are nearly always a gate inserted into an existing path: an inverted or gated enable, a term added to a condition, a select between two values, a delayed or re-driven signal, or a register added to a path. So the spares are small gates of each kind plus a few flip-flops, close to every part of the logic.
+
+A group holds three inverters (two x2, one x4), three buffers (two x2, one x4), two NAND2, two NOR2, an AOI22, an AO22 and a DFFHQN, and a tie cell whose low output holds every spare input. The kit has no 2:1 multiplexer, so the AO22 with a spare inverter on its select serves as one. A group is 1.4 um2. One group is placed at the centre of each 17 x 17 um tile of the core that does not fall on a macro, and one in the middle of each channel between two macros, which gives 54 groups and 76 um2, about 1 % of the standard-cell area. Each group is named after the clock domain with the most registers around it (``spare_core_NN``, ``spare_ft_NN``, ``spare_st_NN``), so a spare flip-flop can take the nearest leaf of that domain's tree. Every spare's instance name starts with ``spare_``.
+
+The spares are laid after global placement, so they stay out of the scan chains, which are stitched before. Gates and tie cells are held against repair and sizing. The flip-flops are not, because a held flip-flop stops the tree builder, and nothing in the flow removes a flip-flop. A spare flip-flop is rising-edge, without scan or reset. A falling-edge register takes a spare inverter on its clock, a reset takes a spare NAND or NOR ahead of its D input, and a register added by a metal-only change stays outside the scan chains. An ECO that uses a spare first takes its pins off the tie net, which is held with the gates.
 
 Power
 =====
@@ -167,3 +198,5 @@ Power
 The customer's analysis takes 4 mW per two-clock macro and 3 mW per single-port macro, 38 mW in all. With the standard cells the plan estimates about 75 mW at TT. Static IR drop must stay within 3 % per rail. Because a hierarchy adds its drops, the 3 % is this block's own share; the expander top keeps its own grid's drop within the rest of its budget.
 
 Power comes from the expander top's supply bumps over the block, which land on the M9 straps. Over the standard cells they stand in two rows, at y 18 um and y 53 um, with VDD and VSS alternating every 24 um along each row, and each 16 um pad feeds the two straps of its rail beneath it. The macros draw most of the power, and an M9 strap is 1.6 um wide at 0.4 ohm a square, so it drops about 0.25 mV per micron for every milliampere it carries. A staging macro needs about 11 mA in the drop analysis, and with only the two rows that current ran some 30 um along one strap from the nearest bump, which dropped 96 mV (13.8 %) on VDD and 102 mV (14.6 %) on VSS in run 5. So every staging macro also gets a VDD pad over its south half and a VSS pad over its north half, each on the strap of its rail that crosses the macro, and each queue macro gets a pad of each rail. The row pads that would overlap them are left out. With these pads the same kind of layout drops 2.3 % on each rail (run 6). The top must place its bumps at these points, which signoff/pme_top.toml lists.
+
+The grid has rails on M1 and M2 and M9 straps of 1.6 um every 4 um with the nets alternating, stacked down to the rails and to the macros' M4 bars, and a ring on M8 and M9 in the die margin that ties the straps together. M8 carries no strap over the core: M8 runs along the rails, so an M8 strap blocks the stacks of every rail under it. The stacks keep a minimum-width pad on M6, on the track grid, and full pads on the other layers. The narrow pad leaves one cut on V6 where there were two. The channels now hold cells beside the macros, whose current already pulls the M9 straps down there, and the worst drop of run 10 is at clock buffers in the staging channels: 2.87 % (20.1 mV) on VDD and 2.72 % on VSS, against 2.32 % in release 1.0 with nearly empty channels. That leaves 0.13 points to the specification's 3 %. A grid that ended the rails' stacks at M5 straps and joined those to M9 through M8 cleared more of M6 (trials U1 and X1 in ``runs/margin_pass.rst``), but it put supply straps on M5, a signal layer, and its minimum-width M7 pads broke the deck's via enclosure rule V7.M7.EN.1, so it was not adopted.

@@ -61,9 +61,9 @@ export HOLD_SLACK_MARGIN = 16
 export SETUP_SLACK_MARGIN = 40
 
 # Clock trees from the three clock pins through their muxes, built of strong SLVT buffers so that
-# each functional tree stays near 250 ps at SS. The tree builder's skew bound leaves out the 5 % derates,
-# which spread a tree's early and late arrivals by some 45 ps at SS, so it is set well below the
-# specification's 80 ps.
+# each functional tree stays under about 290 ps at SS. The tree builder's skew bound leaves out the
+# 5 % derates, which add about a tenth of the insertion to the skew (some 29 ps), so it is set well
+# below the release's aim of 72 ps.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export CTS_MAX_SKEW = 30
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_ports.tcl

@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is a run that decided something. Up to run 3, timing is the slow corner (SS) after global placement with placement parasitics, ideal clocks, 5 % derates and the specification's uncertainty, read from the placed DEF by ``scripts/place_timing.tcl`` with ``constraints/func.sdc``; hold, routing overflow and DRC are not reached there. Runs 4, 7, 8 and 9 are the sign-off command's whole runs on the routed layout (extracted parasitics, propagated clocks), and run 6 is its slack, clocks, electrical, routing and IR checks alone; their WNS is the worst setup slack at SS in func, and hold the worst over modes and corners. Cells are instances after global placement without well taps. Records of the runs are in the files named in the first column. ``signoff.csv`` is written by the sign-off command's ``--record`` option, last by run 8, so that the record check judges every later run against it.
+Each row is a run that decided something. Up to run 3, timing is the slow corner (SS) after global placement with placement parasitics, ideal clocks, 5 % derates and the specification's uncertainty, read from the placed DEF by ``scripts/place_timing.tcl`` with ``constraints/func.sdc``; hold, routing overflow and DRC are not reached there. Runs 4, 7, 8, 9 and 10 are the sign-off command's whole runs on the routed layout (extracted parasitics, propagated clocks), and run 6 is its slack, clocks, electrical, routing and IR checks alone; their WNS is the worst setup slack at SS in func, and hold the worst over modes and corners. Cells are instances after global placement without well taps. Records of the runs are in the files named in the first column. ``signoff.csv`` is written by the sign-off command's ``--record`` option, last by run 10, so that the record check judges every later run against it. The Placement overflow column gives global-routing overflow from run 10 on.
 
 RTL freeze
 ==========
@@ -102,3 +102,21 @@ The RTL is frozen at commit 5ff4bd3, the last commit that changed ``rtl/``, with
      - as run 8
      - 0 (router), 0 (deck)
      - 48,465 / 7,758 after routing
+   * - `margin_pass <margin_pass.rst>`_ trials
+     - b6ca572's scripts in trial copies, run 8's netlist
+     - global routing, some trials routed and signed off in part (R2, W1, Y1)
+     - see the record
+     - see the record
+     - see the record
+     - 2,599 down to 19 tracks of global-routing overflow, by trial
+     - 0 (router) where routed; DRC failed in W1 on V7.M7.EN.1
+     - see the record
+   * - `margin_pass <margin_pass.rst>`_ run 10
+     - b6ca572, clean clone
+     - ``make signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS and every own check
+     - +79.9 (worst of all clocks, SS)
+     - 0
+     - +12.7 (FF)
+     - 228 tracks of global-routing overflow
+     - 0 (router), 0 (deck)
+     - 52,456 (756 spares) / 8,087 after routing
