@@ -65,8 +65,9 @@ scan-shift-case:
 # SDCs, as sign-off does, so the top gets the wires and port budgets that the block was signed off on.
 # The mean clock arrival that the budgets count from is measured in a session of its own for each mode
 # and corner (logs/arrival_MODE_CORNER.tsv), because corners that share a session mix their delays.
-# Each model session also lists the input arcs that it raised to the block's own timing
-# (logs/arcs_MODE_CORNER.tsv).
+# The models are written by the layout tool's timer. Sessions of sign-off's timer, one a mode and
+# corner and run side by side, then time every input of each model again and raise the tables that
+# ask less than the block needs, listing them (logs/arcs_MODE_CORNER.tsv).
 .PHONY: views views-check views-check-case
 VIEWS_OUT ?= $(FLOW_BUILD)/views
 VIEWS_CORNERS = SS TT FF
@@ -95,6 +96,23 @@ views:
 	      scripts/clock_arrivals.tcl $(call views_log,arrival_$${mode}_$$corner); \
 	  done; \
 	done
+	python3 -c 'import sys; sys.path.insert(0, "scripts"); import model_arcs; \
+	  [model_arcs.register_libraries(corner, sys.argv[1]) for corner in sys.argv[2:]]' $(VIEWS_OUT)/logs $(VIEWS_CORNERS)
+	pids=; for mode in $(VIEWS_MODES); do \
+	  for corner in $(VIEWS_CORNERS); do \
+	    $(VIEWS_ENV) CORNER=$$corner MODE=$$mode SPEF_FILE=$(VIEWS_OUT)/pme_top_$$corner.spef VIEWS_LIBS=$(VIEWS_OUT)/logs/liberty \
+	      openroad -no_init -threads 1 -exit flow/views_raise.tcl > $(VIEWS_OUT)/logs/raise_$${mode}_$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for mode in $(VIEWS_MODES); do \
+	  for corner in $(VIEWS_CORNERS); do \
+	    grep -q '^views-arcs: ' $(VIEWS_OUT)/logs/raise_$${mode}_$$corner.log \
+	      || { tail -20 $(VIEWS_OUT)/logs/raise_$${mode}_$$corner.log; failed=1; }; \
+	  done; \
+	done; \
+	test $$failed = 0
 
 views-check:
 	VIEWS_THREADS=$(FLOW_THREADS) python3 flow/views_check.py $(VIEWS_OUT)

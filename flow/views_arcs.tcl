@@ -1,13 +1,14 @@
-# Input checks of a written model against this session's own timing (sourced by views_timing.tcl)
+# Input checks of a written model against sign-off's timer (sourced by views_raise.tcl)
 
 set lib_file $::env(VIEWS_OUT)/pme_top_${mode}_$corner.lib
 set arcs_file $::env(VIEWS_OUT)/logs/arcs_${mode}_$corner.tsv
 
 # The writer leaves out every path that passes from one output of a cell to another, as the kit's
-# full adders do from CON to SN, so setup arcs through an adder came out up to 10 ps short. With no
-# driving cells and no input transitions, every port of this session has the slew of the tables'
-# first point, where the timer's own check is the writer's entry to 0.02 ps on every other arc.
-# Where the timer's check is larger, the whole table is raised by the difference.
+# full adders do from CON to SN, so setup arcs through an adder came out up to 10 ps short; and the
+# writer's timer gives some clock slews unlike sign-off's, which left the hold arcs of registers on
+# the ft clock's falling edge 1.5 ps short. With no driving cells and no input transitions, every
+# port of this session has the slew of the tables' first point. Where sign-off's timer gives a larger
+# check there than the table's first entry, the whole table is raised by the difference.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach pin [$clock sources] {

@@ -18,4 +18,3 @@ read_sdc $model_sdc
 read_sdc constraints/views_model.sdc
 
 write_timing_model -library_name pme_top_${mode}_$corner -cell_name pme_top $::env(VIEWS_OUT)/pme_top_${mode}_$corner.lib
-source flow/views_arcs.tcl
