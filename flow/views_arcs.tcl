@@ -1,4 +1,5 @@
-# Input checks of a written model against sign-off's timer (sourced by views_raise.tcl)
+# Input checks of a written model against sign-off's timer (sourced by views_raise.tcl, which sets
+# mode, corner and held_ports)
 
 set lib_file $::env(VIEWS_OUT)/pme_top_${mode}_$corner.lib
 set arcs_file $::env(VIEWS_OUT)/logs/arcs_${mode}_$corner.tsv
@@ -20,7 +21,7 @@ report_worst_slack -min
 
 foreach port [all_inputs] {
   set name [get_full_name $port]
-  if {$name in $clock_ports} continue
+  if {$name in $clock_ports || $name in $held_ports} continue
   foreach rf {rise fall} {
     foreach path_end [find_timing_paths -${rf}_from $port -path_delay min_max -group_path_count 100000 \
                         -endpoint_path_count 1] {

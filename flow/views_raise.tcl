@@ -10,6 +10,19 @@ proc read_liberty {path} {
 }
 source flow/views_load.tcl
 set mode $::env(MODE)
-read_sdc $::env(VIEWS_OUT)/logs/model_${mode}_$corner.sdc
+set model_sdc $::env(VIEWS_OUT)/logs/model_${mode}_$corner.sdc
+read_sdc $model_sdc
 read_sdc constraints/views_model.sdc
+
+# Ports held by case analysis have no paths. OpenSTA's search from one of them (the functional clocks
+# in shift) had not ended after 90 minutes, so they are left out of the timing of the inputs.
+set held_ports {}
+set sdc [open $model_sdc]
+foreach line [split [read $sdc] \n] {
+  if {[regexp {^set_case_analysis \S+ \[get_ports \{([^\}]+)\}\]$} [string trim $line] -> name]} {
+    lappend held_ports $name
+  }
+}
+close $sdc
+puts "views-raise: held by case analysis: $held_ports"
 source flow/views_arcs.tcl
