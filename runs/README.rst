@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is a run that decided something. Up to run 3, timing is the slow corner (SS) after global placement with placement parasitics, ideal clocks, 5 % derates and the specification's uncertainty, read from the placed DEF by ``scripts/place_timing.tcl`` with ``constraints/func.sdc``; hold, routing overflow and DRC are not reached there. Runs 4, 7, 8, 9 and 10 are the sign-off command's whole runs on the routed layout (extracted parasitics, propagated clocks), and run 6 is its slack, clocks, electrical, routing and IR checks alone; their WNS is the worst setup slack at SS in func, and hold the worst over modes and corners. Cells are instances after global placement without well taps. Records of the runs are in the files named in the first column. ``signoff.csv`` is written by the sign-off command's ``--record`` option, last by run 10, so that the record check judges every later run against it. The Placement overflow column gives global-routing overflow from run 10 on.
+Each row is a run that decided something. Up to run 3, timing is the slow corner (SS) after global placement with placement parasitics, ideal clocks, 5 % derates and the specification's uncertainty, read from the placed DEF by ``scripts/place_timing.tcl`` with ``constraints/func.sdc``; hold, routing overflow and DRC are not reached there. Runs 4 and 7 to 14 are the sign-off command's whole runs on the routed layout (extracted parasitics, propagated clocks), and run 6 is its slack, clocks, electrical, routing and IR checks alone; their WNS is the worst setup slack at SS in func, and hold the worst over modes and corners. Cells are instances after global placement without well taps. Records of the runs are in the files named in the first column. ``signoff.csv`` is written by the sign-off command's ``--record`` option, last by runs 10 to 14 (the same figures; the release readings of runs 12 to 14 compared themselves with them), so that the record check judges every later run against it. The Placement overflow column gives global-routing overflow from run 10 on.
 
 RTL freeze
 ==========
@@ -120,3 +120,39 @@ The RTL is frozen at commit 5ff4bd3, the last commit that changed ``rtl/``, with
      - 228 tracks of global-routing overflow
      - 0 (router), 0 (deck)
      - 52,456 (756 spares) / 8,087 after routing
+   * - `margin_pass <margin_pass.rst>`_ run 11
+     - 1e17683 (first named release 1.1), clean clone
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout; layout byte for byte run 10's; build lost with the machine before the release reading
+     - as run 10
+     - 0
+     - as run 10
+     - as run 10
+     - 0 (router), 0 (deck)
+     - as run 10
+   * - `margin_pass <margin_pass.rst>`_ run 12
+     - 1e17683 (first named release 1.1), clean clone
+     - as run 11, then ``--release`` on its build (SIGNOFF PASS, 30 checks), views and hand-off figures; ``make model-arcs`` failed 4 hold arcs, mended in 4865117
+     - as run 10
+     - 0
+     - as run 10
+     - as run 10
+     - 0 (router), 0 (deck)
+     - as run 10
+   * - `margin_pass <margin_pass.rst>`_ run 13
+     - 4865117, clean clone
+     - ``make signoff SIGNOFF_ARGS=--record``, then ``--release`` on its build; the models' sessions in shift did not end
+     - as run 10
+     - 0
+     - as run 10
+     - as run 10
+     - 0 (router), 0 (deck)
+     - as run 10
+   * - `margin_pass <margin_pass.rst>`_ run 14
+     - fc63544 (release 1.1), clean clone
+     - ``make signoff SIGNOFF_ARGS=--record``, then ``--release`` on its build; the models compared arc by arc
+     - as run 10
+     - 0
+     - as run 10
+     - as run 10
+     - 0 (router), 0 (deck)
+     - as run 10

@@ -178,4 +178,85 @@ Clock trees at SS with sign-off's parasitics, skew with the derates (``scripts/c
 
 Every tree meets the release's aims of 72 ps and 330 ps as built. In trial R2, with the tree builder's own scan trunk, the ft tree in shift had 73.3 ps of skew and 324.7 ps of insertion. The scan trunk of run 10 reaches the tier muxes in about 45 ps over the functional trees.
 
-The hand-off views were rebuilt from this layout (``make views``), and ``make handoff-figures`` wrote its figures into ``doc/integration.rst`` and the README.
+The hand-off views were rebuilt from this layout (``make views``, 30 minutes on 4 threads), and ``make views-check`` passed 19 of 19 on them.
+
+Runs 11 to 14 and the release reading
+=====================================
+
+Run 11 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 1e17683, then named release 1.1, with the locked limits beside it, on 8 threads. It gave the layout of run 10 byte for byte (``6_final.def`` sha1 657257d692fe in both), so every figure above holds for it, and it wrote the same 14 figures to ``runs/signoff.csv``. Its build was lost when the machine was replaced, before the release reading had given a verdict.
+
+Run 12 is the same command on a new clean checkout of commit 1e17683, on 8 threads, 38 minutes in all. It gave the same routed DEF (sha1 657257d692fe) and the same verdict, and wrote the same figures to ``runs/signoff.csv``, which stayed unchanged:
+
+::
+
+  SIGNOFF PASS pme_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+  own check scan-shift: PASS
+  own check xprop: PASS
+  own check cell-shares: PASS
+  own check clock-tree: PASS
+  sign-off and own checks: PASS (sign-off PASS, own checks 4 passed, 0 failed)
+
+On run 12's build, ``signoff run signoff/pme_top.toml --release`` (8 threads, 31 minutes) applied the release bars and compared the run with ``runs/signoff.csv``:
+
+::
+
+  PASS  record       16 of 16 items passed, 0 s
+  figures: bench_swap_st_cycles=134 synth_cells=38182 die_area_um2=19546 core_area_um2=18217 cell_area_um2=8087.3 wire_length_um=4.7259e+05 power_mw=88.226 period_ns=1 setup_slack_ns=0.079897 hold_slack_ns=0.01274 timed_endpoints=48867 exceptions=16 excepted_endpoints=1252 max_delays_ns=1
+  SIGNOFF PASS pme_top: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The hand-off views were rebuilt from run 12's layout (``make views``, 19 minutes on 4 threads), and ``make views-check`` passed 19 of 19 on them. But ``make model-arcs`` (20 minutes, 8 sessions side by side) failed four of 32,628 arcs: the hold arcs of ``scan_in[12]`` and ``scan_in[13]`` falling, into falling-edge registers of the ft clock, asked 1.19 to 1.81 ps less than the block needs at SS in func and shift.
+
+::
+
+  FAIL func_SS scan_in[12] in ft_clk fall-edge fall min: model 108.68 (hold_falling), block 110.12 to u_stage_f2s.write_data_fall[1]$_DFF_N_/SI, -1.44 ps, less than the block needs
+  FAIL shift_SS scan_in[12] in scan_clk fall-edge fall min: model 164.47 (hold_falling), block 166.28 to u_stage_f2s.write_data_fall[1]$_DFF_N_/SI, -1.81 ps, less than the block needs
+  32624 passed (9572 of them ask more of the top), 4 failed
+
+The cause is the writer's timer, which is not sign-off's: at the ft clock mux the falling output slew is 16.6 ps there and 22.2 ps in OpenSTA, so the capture clock arrives 1.5 ps later in OpenSTA, and the session that raised short tables used the writer's own timer. The slopes of the tables were ruled out: ``scripts/slew_bend.tcl`` and ``scripts/slew_bend.py`` on 23 inputs at 21 slews found hold checks at most 0.17 ps above the straight lines between the writer's slew points (``doc/integration.rst``). Commit 4865117 moves the raising into sessions of OpenSTA, one a mode and corner, run side by side.
+
+The deck also ran on run 12's GDS with seeds 2 and 3 (``signoff run signoff/pme_top.toml --only drc --seed N``), 45 windows each: PASS, 0 violations in both. How far the three draws overlap was not counted.
+
+Run 13 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 4865117 with the locked limits beside it, on 8 threads, 61 minutes in all while the models' sessions shared the machine. It gave the same routed DEF (sha1 657257d692fe), the same verdict and the same figures in ``runs/signoff.csv``:
+
+::
+
+  SIGNOFF PASS pme_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+  own check scan-shift: PASS
+  own check xprop: PASS
+  own check cell-shares: PASS
+  own check clock-tree: PASS
+  sign-off and own checks: PASS (sign-off PASS, own checks 4 passed, 0 failed)
+
+On run 13's build, ``signoff run signoff/pme_top.toml --release`` (8 threads, 48 minutes beside other sessions) gave ``SIGNOFF PASS pme_top: 30 passed; not applicable: frozen, antenna, rebuilt, levels``, with the record check at 16 of 16 and the same figures as run 12's reading.
+
+The models' sessions of commit 4865117 ended in func in about 28 minutes, but in shift they had not ended after 90 minutes and were stopped. A session of OpenSTA that timed the inputs of shift one at a time after a full search had not ended its first search after three minutes. Shift holds the functional clocks, ``scan_en`` and ``scan_mode`` by case analysis, and ``make model-arcs``, whose sessions in shift end in about 15 minutes, leaves such ports out; commit fc63544 does the same in these sessions. Which port's search took the time was not isolated. With that change the three sessions in shift, run again side by side on the views of run 12, then ended in 21 minutes, and raised 509, 1,171 and 713 of 2,400 tables at SS, TT and FF (1,184, 1,187 and 672 in func).
+
+Run 14 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit fc63544, which is release 1.1, with the locked limits beside it, on 8 threads, 62 minutes in all beside other sessions. It gave the same routed DEF (sha1 657257d692fe), the same verdict and the same figures in ``runs/signoff.csv``:
+
+::
+
+  SIGNOFF PASS pme_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+  own check scan-shift: PASS
+  own check xprop: PASS
+  own check cell-shares: PASS
+  own check clock-tree: PASS
+  sign-off and own checks: PASS (sign-off PASS, own checks 4 passed, 0 failed)
+
+On run 14's build, ``signoff run signoff/pme_top.toml --release`` (8 threads, 43 minutes beside other sessions), the release reading of release 1.1:
+
+::
+
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS pme_top: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its figures are those of the readings of runs 12 and 13, to the last digit.
+
+The hand-off views of release 1.1 are those of run 12's routed layout, which runs 13 and 14 rebuilt byte for byte: ``make views`` of commit 4865117 wrote them, and its last step's three sessions in shift were run again with commit fc63544's ``flow/views_raise.tcl``. A whole ``make views`` of a clean checkout of commit fc63544 on the same layout (53 minutes on 3 threads beside other runs) then gave the six Liberty models and the LEF byte for byte; its SPEFs differ only in their date line, and its flat SDCs in the order of the two derate lines of the staging macros. ``make views-check`` passed 19 of 19 on them. ``make model-arcs`` on them passed (31 minutes, six sessions side by side):
+
+::
+
+  func_SS: 4223 arcs agree, 1222 ask more, 0 fail; most more +51.60 ps at core_clk clock pulse high
+  shift_SS: 4211 arcs agree, 1220 ask more, 0 fail; most more +120.73 ps at scan_clk clock period min
+  32628 passed (9557 of them ask more of the top), 0 failed
+
+``make handoff-figures RUN_NAME=margin_pass`` wrote the hand-off figures into ``doc/integration.rst`` and the README from run 14's sign-off report and routed DEF and these views' clock arrivals, and ``make layout-picture`` redrew ``doc/pme_top_layout.png`` from run 12's routed layout, which is run 14's.
