@@ -128,7 +128,7 @@ module cmd_fifo #(
   assign visible_count = write_binary_tier - read_binary;
 
   // checks
-  assert property (@(posedge tier_clk) disable iff (!tier_core_rst_n)
+  assert property (@(posedge tier_clk) disable iff (tier_core_rst_n !== 1'b1)
     !pop || head_valid)
     else $error("cmd_fifo: pop while empty");
 
@@ -140,7 +140,7 @@ module cmd_fifo #(
     $countones(write_gray ^ $past(write_gray)) <= 1)
     else $error("cmd_fifo: write pointer moved more than one Gray step");
 
-  assert property (@(posedge tier_clk) disable iff (!tier_core_rst_n)
+  assert property (@(posedge tier_clk) disable iff (tier_core_rst_n !== 1'b1)
     $countones(read_gray ^ $past(read_gray)) <= 1)
     else $error("cmd_fifo: read pointer moved more than one Gray step");
 

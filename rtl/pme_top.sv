@@ -115,6 +115,20 @@ module pme_top #(
   reset_sync u_fast_reset_slow (.clk(slow_clock), .rst_n_pin(ft_rst_n),   .scan_mode(scan_mode), .rst_n_out(fast_reset_n_slow));
   reset_sync u_slow_reset_slow (.clk(slow_clock), .rst_n_pin(st_rst_n),   .scan_mode(scan_mode), .rst_n_out(slow_reset_n));
 
+  // Logic that survives a reset takes it at its own clock edge. The tier
+  // sides see the core reset, and core sees each tier reset, only through a
+  // second pair of stages, so that every register of the domain takes the
+  // same edge.
+  logic core_reset_n_fast_step;
+  logic core_reset_n_slow_step;
+  logic fast_reset_n_core_step;
+  logic slow_reset_n_core_step;
+
+  sync_2ff u_core_reset_fast_step (.clk(fast_clock), .rst_n_sync(1'b1), .d(core_reset_n_fast), .q(core_reset_n_fast_step));
+  sync_2ff u_core_reset_slow_step (.clk(slow_clock), .rst_n_sync(1'b1), .d(core_reset_n_slow), .q(core_reset_n_slow_step));
+  sync_2ff u_fast_reset_core_step (.clk(core_clock), .rst_n_sync(1'b1), .d(fast_reset_n_core), .q(fast_reset_n_core_step));
+  sync_2ff u_slow_reset_core_step (.clk(core_clock), .rst_n_sync(1'b1), .d(slow_reset_n_core), .q(slow_reset_n_core_step));
+
   // The host ready and the remap valid are held low from the moment the core
   // reset pin falls, since their registers take the reset only at the next
   // core edge. Inside the block both keep their registers' values.
@@ -456,8 +470,8 @@ module pme_top #(
     .slow_written_gray (slow_written_gray_core),
     .fast_written      (fast_written),
     .slow_written      (slow_written),
-    .fast_reset_n      (fast_reset_n_core),
-    .slow_reset_n      (slow_reset_n_core),
+    .fast_reset_n      (fast_reset_n_core_step),
+    .slow_reset_n      (slow_reset_n_core_step),
     .abort_req         (abort_req),
     .abort_epoch       (abort_epoch),
     .fast_abort_ack    (fast_abort_ack_core),
@@ -579,7 +593,7 @@ module pme_top #(
     .push_data          (fast_push_data),
     .free_slots         (fast_free_slots),
     .tier_clk           (fast_clock),
-    .tier_core_rst_n    (core_reset_n_fast),
+    .tier_core_rst_n    (core_reset_n_fast_step),
     .head_valid         (fast_head_valid),
     .head_data          (fast_head_data),
     .visible_count      (fast_visible_count),
@@ -595,7 +609,7 @@ module pme_top #(
     .push_data          (slow_push_data),
     .free_slots         (slow_free_slots),
     .tier_clk           (slow_clock),
-    .tier_core_rst_n    (core_reset_n_slow),
+    .tier_core_rst_n    (core_reset_n_slow_step),
     .head_valid         (slow_head_valid),
     .head_data          (slow_head_data),
     .visible_count      (slow_visible_count),
@@ -605,7 +619,7 @@ module pme_top #(
   tier_port u_ft_port (
     .clk                  (fast_clock),
     .rst_n                (fast_reset_n),
-    .tier_core_rst_n      (core_reset_n_fast),
+    .tier_core_rst_n      (core_reset_n_fast_step),
     .other_tier_rst_n     (slow_reset_n_fast),
     .scan_en     (scan_en),
     .cmd_valid            (ft_cmd_valid),
@@ -646,7 +660,7 @@ module pme_top #(
   tier_port u_st_port (
     .clk                  (slow_clock),
     .rst_n                (slow_reset_n),
-    .tier_core_rst_n      (core_reset_n_slow),
+    .tier_core_rst_n      (core_reset_n_slow_step),
     .other_tier_rst_n     (fast_reset_n_slow),
     .scan_en     (scan_en),
     .cmd_valid            (st_cmd_valid),

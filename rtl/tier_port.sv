@@ -6,6 +6,9 @@
 // Rows come from the buffer into the beat register in order; a row that finds
 // the register busy is dropped and fetched again. An abort drains the FIFO of
 // old engine commands, completes every accepted write and clears the rest.
+// Inside the port our reset is taken at our own clock edge. Only the two valid
+// outputs, the take pointer and the return valid see it as it falls, so that
+// the outputs drop with the pin and a reset near an edge changes one register.
 module tier_port #(
   parameter int JOB_DEPTH    = 4,
   parameter int WRITES_AHEAD = 4
@@ -74,24 +77,31 @@ module tier_port #(
   } abort_state_t;
 
   // reset views and abort request
-  logic [1:0] reset_view;
-  logic       core_running;
-  logic       other_running;
-  logic       abort_seen;
+  logic running;
+  logic core_running;
+  logic other_running;
+  logic abort_seen;
 
-  sync_2ff #(.WIDTH(2)) u_reset_view_sync (
+  sync_2ff u_running_sync (
     .clk        (clk),
-    .rst_n_sync (rst_n),
-    .d          ({tier_core_rst_n, other_tier_rst_n}),
-    .q          (reset_view)
+    .rst_n_sync (1'b1),
+    .d          (rst_n),
+    .q          (running)
   );
 
-  assign core_running = reset_view[1];
-  assign other_running = reset_view[0];
+  sync_2ff u_reset_view_sync (
+    .clk        (clk),
+    .rst_n_sync (running),
+    .d          (other_tier_rst_n),
+    .q          (other_running)
+  );
+
+  // the core reset comes already in step with our clock
+  assign core_running = tier_core_rst_n;
 
   sync_2ff u_abort_sync (
     .clk        (clk),
-    .rst_n_sync (rst_n),
+    .rst_n_sync (running),
     .d          (abort_req),
     .q          (abort_seen)
   );
@@ -100,7 +110,7 @@ module tier_port #(
   // reset asserts, so that those domains have stopped reading them first.
   reset_delay #(.CYCLES(6)) u_outgoing_reset (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (running),
     .rst_n_delayed (outgoing_rst_n)
   );
 
@@ -143,21 +153,21 @@ module tier_port #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!running)
       state <= STATE_WAIT;
     else
       state <= state_next;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || state_next != state)
+    if (!running || state_next != state)
       pause <= '0;
     else if (pause != 2'd3)
       pause <= pause + 2'd1;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!running)
       abort_ack <= 1'b0;
     else
       abort_ack <= state_next == STATE_ACK;
@@ -167,7 +177,7 @@ module tier_port #(
   // no reset in view. An abort may start while the other tier is still in
   // reset, and then only its acknowledge can release us.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!running)
       hold <= 1'b1;
     else if (!core_running || !other_running)
       hold <= 1'b1;
@@ -177,7 +187,7 @@ module tier_port #(
 
   // abort_epoch is steady while the request is up
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!running)
       epoch <= 1'b0;
     else if (abort_start)
       epoch <= abort_epoch;
@@ -208,75 +218,137 @@ module tier_port #(
   assign job_wants = head_valid && !head_host && head_write && engine_live;
   assign drop_wants = head_valid && !head_host && !engine_live;
 
-  // command register
-  logic        cmd_full;
-  logic        cmd_full_next;
-  logic        cmd_valid_held;
-  logic        cmd_kept;
+  // command slots
+  //
+  // Two slots hold the offered command and the next one, with Gray fill and
+  // take pointers as in a two-entry FIFO. Loads and pops depend on registers
+  // alone. The handshake, which our reset gates as it falls, moves only the
+  // take pointer, and there it flips a single bit.
   logic        handshake;
-  logic        cmd_free;
   logic        launch_ok;
   logic        grant_write;
   logic        grant_fifo;
   logic        load;
   logic        last_grant_write;
-  logic        command_clk;
   logic [44:0] write_addr;
 
-  assign handshake = cmd_valid && cmd_ready;
-  assign cmd_kept = cmd_full && !handshake;
-  assign cmd_free = !cmd_full || handshake;
-  assign grant_write = cmd_free && launch_ok && (!fifo_wants || !last_grant_write);
-  assign grant_fifo = cmd_free && fifo_wants && !grant_write;
-  assign load = rst_n && (grant_write || grant_fifo);
+  logic [1:0]  fill_gray;
+  logic [1:0]  take_gray;
+  logic [1:0]  fill_binary;
+  logic [1:0]  take_binary;
+  logic [1:0]  used;
+  logic        offered;
+  logic        slot_free;
+  logic        next_slot;
+  logic [44:0] slot_addr [2];
+  logic [15:0] slot_tag [2];
+  logic [1:0]  slot_write;
+  logic [1:0]  slot_host;
+  logic        offered_engine;
+  logic        second_engine;
+  logic        drop_offered;
+  logic        drop_second;
+  logic        drop_all;
+  logic        take_step;
+  logic [1:0]  fill_next;
+  logic [1:0]  take_next;
+
+  assign fill_binary = {fill_gray[1], fill_gray[1] ^ fill_gray[0]};
+  assign take_binary = {take_gray[1], take_gray[1] ^ take_gray[0]};
+  assign used = fill_binary - take_binary;
+  assign offered = fill_gray != take_gray;
+  assign slot_free = used != 2'd2;
+  assign fill_next = fill_binary + 2'd1;
+  assign take_next = take_binary + 2'd1;
+  assign next_slot = !take_binary[0];
+
+  assign offered_engine = offered && !slot_host[take_binary[0]];
+  assign second_engine = used == 2'd2 && !slot_host[next_slot];
+
+  assign grant_write = slot_free && launch_ok && (!fifo_wants || !last_grant_write);
+  assign grant_fifo = slot_free && fifo_wants && !grant_write;
+  assign load = running && core_running && (grant_write || grant_fifo);
   assign job_push = job_wants && job_count != (JOB_BITS + 1)'(JOB_DEPTH);
-  assign pop = rst_n && (grant_fifo || job_push || drop_wants);
+  assign pop = running && (grant_fifo || job_push || drop_wants);
 
-  // Our own reset keeps a host command that the controller has not taken,
-  // since the FIFO no longer holds it. A core reset leaves an offered command
-  // up until the controller takes it, because that controller is still running.
-  always_comb begin
-    if (!rst_n)
-      cmd_full_next = cmd_kept && cmd_host && tier_core_rst_n;
-    else
-      cmd_full_next = cmd_kept || load;
-  end
-
-  always_ff @(posedge clk) begin
-    cmd_full <= cmd_full_next;
-    cmd_valid_held <= cmd_full_next && rst_n;
-  end
+  // Our own reset keeps host commands that the controller has not taken,
+  // since the FIFO no longer holds them, and drops engine commands. With the
+  // core in reset as well, nothing is kept. A core reset alone leaves the
+  // offered command up until the controller takes it, because that controller
+  // is still running, and drops the one behind it.
+  assign drop_all = !running && !core_running;
+  assign drop_offered = !running && offered_engine;
+  assign drop_second = used == 2'd2 && ((!running && second_engine && !offered_engine) || (running && !core_running));
 
   // our reset takes the offer down at once
-  assign cmd_valid = cmd_valid_held && rst_n;
+  assign cmd_valid = offered && running && rst_n;
+  assign cmd_write = offered && slot_write[take_binary[0]];
+  assign cmd_host = offered && slot_host[take_binary[0]];
+  assign cmd_addr = slot_addr[take_binary[0]];
+  assign cmd_tag = slot_tag[take_binary[0]];
+
+  assign handshake = cmd_valid && cmd_ready;
+
+  // One bit of the take pointer flips on each step. Our reset picks between
+  // the two next values last, so that it reaches the pointer late in its cone
+  // and ahead of the port pins as the edge counts (make reset-path).
+  logic [1:0] take_flip;
+  logic [1:0] take_live;
+  logic [1:0] take_reset;
+
+  assign take_flip = {take_gray[1] ^ take_gray[0], !(take_gray[1] ^ take_gray[0])};
+  assign take_step = (offered && running && cmd_ready) || drop_offered;
+  assign take_live = take_gray ^ (take_flip & {2{take_step}});
+  assign take_reset = take_gray ^ (take_flip & {2{drop_offered}});
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (drop_all)
+      take_gray <= '0;
+    else
+      take_gray <= rst_n ? take_live : take_reset;
+  end
+
+  always_ff @(posedge clk) begin
+    if (drop_all)
+      fill_gray <= '0;
+    else if (drop_second)
+      fill_gray <= take_next ^ (take_next >> 1);
+    else if (load)
+      fill_gray <= fill_next ^ (fill_next >> 1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!running)
       last_grant_write <= 1'b0;
     else if (load)
       last_grant_write <= grant_write;
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      cmd_write <= grant_write || head_write;
-      cmd_host <= !grant_write && head_host;
-    end else if (!cmd_full_next) begin
-      cmd_write <= 1'b0;
-      cmd_host <= 1'b0;
+  for (genvar index = 0; index < 2; index++) begin : g_slot
+    logic        slot_clk;
+    logic [44:0] addr;
+    logic [15:0] tag;
+    logic        write;
+    logic        host;
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (load && fill_binary[0] == 1'(index)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      addr <= grant_write ? write_addr : head_data[44:0];
+      tag <= grant_write ? 16'd0 : head_data[60:45];
+      write <= grant_write || head_write;
+      host <= !grant_write && head_host;
     end
-  end
 
-  clock_gate u_command_gate (
-    .clk         (clk),
-    .enable      (load),
-    .test_enable (scan_en),
-    .gated_clk   (command_clk)
-  );
-
-  always_ff @(posedge command_clk) begin
-    cmd_addr <= grant_write ? write_addr : head_data[44:0];
-    cmd_tag <= grant_write ? 16'd0 : head_data[60:45];
+    assign slot_addr[index] = addr;
+    assign slot_tag[index] = tag;
+    assign slot_write[index] = write;
+    assign slot_host[index] = host;
   end
 
   // job queue
@@ -327,7 +399,7 @@ module tier_port #(
   assign engine_read_accept = handshake && !cmd_host && !cmd_write;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || state == STATE_CLEAR) begin
+    if (!running || state == STATE_CLEAR) begin
       job_first <= '0;
       job_last <= '0;
       job_count <= '0;
@@ -341,7 +413,7 @@ module tier_port #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || state == STATE_CLEAR) begin
+    if (!running || state == STATE_CLEAR) begin
       launched <= '0;
       reads_left <= '0;
       accepted <= '0;
@@ -371,7 +443,7 @@ module tier_port #(
   assign fetch_trusted = state != STATE_RUN || hold || !core_running || !other_running;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!running) begin
       incoming_trusted <= 1'b1;
       incoming_limit <= '0;
     end else begin
@@ -381,7 +453,7 @@ module tier_port #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!running) begin
       incoming_clear <= 1'b1;
       outgoing_clear <= 1'b0;
     end else begin
@@ -414,7 +486,7 @@ module tier_port #(
   assign line_done = beat_accept && beat_row[0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n || state == STATE_CLEAR) begin
+    if (!running || state == STATE_CLEAR) begin
       beat_full <= 1'b0;
       expect_row <= '0;
       beat_row <= '0;
@@ -444,7 +516,7 @@ module tier_port #(
   assign offer_next = beat_full_next && offer_distance != 7'd0 && offer_distance <= 7'(WRITES_AHEAD);
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!running)
       wr_valid_held <= 1'b0;
     else
       wr_valid_held <= offer_next && state != STATE_CLEAR;
@@ -454,7 +526,7 @@ module tier_port #(
 
   // ask the buffer for the row that found the register busy
   always_ff @(posedge clk) begin
-    if (!rst_n || state == STATE_CLEAR)
+    if (!running || state == STATE_CLEAR)
       incoming_rewind <= 1'b0;
     else
       incoming_rewind <= row_match && !beat_free;
@@ -470,11 +542,16 @@ module tier_port #(
 
   assign written_next = done_lines[7:0] + 8'd1;
 
+  // As for the take pointer, our reset picks last.
+  logic [7:0] written_live;
+
+  assign written_live = wr_valid_held && wr_ready && beat_row[0] ? written_next ^ (written_next >> 1) : written_gray;
+
   always_ff @(posedge clk) begin
     if (!outgoing_rst_n || state == STATE_CLEAR)
       written_gray <= '0;
-    else if (line_done)
-      written_gray <= written_next ^ (written_next >> 1);
+    else if (rst_n)
+      written_gray <= written_live;
   end
 
   // read returns
@@ -488,10 +565,10 @@ module tier_port #(
   assign owed_next = owed + {7'd0, engine_read_accept, 1'b0} - 9'(rd_valid);
   assign discarding = discard != '0;
   assign return_live = (state == STATE_RUN || state == STATE_SETTLE || state == STATE_ACK) && !hold;
-  assign outgoing_load = rst_n && rd_valid && !discarding && return_live;
+  assign outgoing_load = rd_valid && !discarding && return_live;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!running) begin
       owed <= '0;
       discard <= '0;
     end else begin
@@ -503,11 +580,14 @@ module tier_port #(
     end
   end
 
+  // A return is kept only while our reset has not fallen, because the
+  // controller may be in reset from the pin on. The data register loads
+  // either way, so that this one flop alone decides.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!running)
       outgoing_valid <= 1'b0;
     else
-      outgoing_valid <= outgoing_load;
+      outgoing_valid <= outgoing_load && rst_n;
   end
 
   clock_gate u_input_gate (
@@ -525,13 +605,13 @@ module tier_port #(
   // request has passed the write pointer's synchronizer.
   logic engine_pending;
 
-  assign engine_pending = cmd_full && !cmd_host;
+  assign engine_pending = offered_engine || second_engine;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || state != STATE_DRAIN) begin
+    if (!running || state != STATE_DRAIN) begin
       drain_armed <= 1'b0;
       drain_count <= '0;
-    end else if (!tier_core_rst_n) begin
+    end else if (!core_running) begin
       drain_armed <= 1'b1;
       drain_count <= '0;
     end else if (!drain_armed) begin
@@ -548,11 +628,11 @@ module tier_port #(
                       && launched[6:0] == done_lines[6:0];
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (running !== 1'b1 || !rst_n)
     !grant_write || reads_left != launched)
     else $error("tier_port: write launched before its own read left the FIFO");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (running !== 1'b1 || !rst_n)
     state != STATE_CLEAR || (accepted == done_lines[6:0] && !engine_pending))
     else $error("tier_port: abort cleared with an accepted write unfinished");
 
@@ -562,28 +642,28 @@ module tier_port #(
   assign beat_distance = accepted - beat_row[7:1];
   assign beat_owed = beat_full && beat_distance != 7'd0 && beat_distance <= 7'(WRITES_AHEAD);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(beat_owed && !beat_accept && rst_n) || beat_full)
+  assert property (@(posedge clk) disable iff (running !== 1'b1 || !rst_n)
+    !$past(beat_owed && !beat_accept && running) || beat_full)
     else $error("tier_port: beat of an accepted write dropped");
 
-  assert property (@(posedge clk) disable iff (!rst_n || !tier_core_rst_n)
-    !$past(wr_valid && !wr_ready && rst_n && tier_core_rst_n) || (wr_valid && wr_data == $past(wr_data)))
+  assert property (@(posedge clk) disable iff (running !== 1'b1 || !rst_n || core_running !== 1'b1)
+    !$past(wr_valid && !wr_ready && running && rst_n && core_running) || (wr_valid && wr_data == $past(wr_data)))
     else $error("tier_port: write beat withdrawn or changed");
 
-  assert property (@(posedge clk) disable iff (!rst_n || !tier_core_rst_n)
-    !$past(cmd_valid && !cmd_ready && rst_n && tier_core_rst_n)
+  assert property (@(posedge clk) disable iff (running !== 1'b1 || !rst_n || core_running !== 1'b1)
+    !$past(cmd_valid && !cmd_ready && running && rst_n && core_running)
     || (cmd_valid && {cmd_addr, cmd_write, cmd_host, cmd_tag} == $past({cmd_addr, cmd_write, cmd_host, cmd_tag})))
     else $error("tier_port: command withdrawn or changed");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (running !== 1'b1 || !rst_n)
     !rd_valid || owed != '0)
     else $error("tier_port: read return with no read owed");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (running !== 1'b1 || !rst_n)
     !engine_read_accept || owed <= 9'd508)
     else $error("tier_port: owed read count overflow");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (running !== 1'b1 || !rst_n)
     !abort_ack || $past(abort_ack) || (launched[6:0] == done_lines[6:0] && written_gray == '0))
     else $error("tier_port: acknowledged with writes outstanding");
 
