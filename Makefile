@@ -40,6 +40,24 @@ cell-shares:
 cell-shares-case:
 	bash tests/cases/cell_shares_bad.sh $(FLOW_RESULTS)/6_final.def
 
+# Registers of the synthesized netlist that survive a reset and take it as it falls, against their classes
+# in constraints/reset_crossings.tsv, and the bad inputs: release 1.3's netlist, and a class list that has
+# lost a line
+.PHONY: reset-crossings reset-crossings-case
+RESET_CROSSINGS_OUT ?= $(FLOW_BUILD)/reset_crossings
+RELEASE_1_3_NETLIST ?= $(RELEASE_1_3_DIR)/build/pme_top/synth/pme_top.v
+LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+RESET_CROSSINGS_LIBS = $(sort $(foreach vt,RVT LVT SLVT,$(wildcard $(LIBERTY_DIR)/asap7sc7p5t_*_$(vt)_SS_*.lib*))) \
+  $(LIBERTY_DIR)/fakeram7_128x64.lib $(LIBERTY_DIR)/fakeregfile_128x64.lib
+
+reset-crossings:
+	python3 scripts/reset_crossings.py $(SYNTH_NETLIST) --classes constraints/reset_crossings.tsv \
+	  --out $(RESET_CROSSINGS_OUT) --liberty $(RESET_CROSSINGS_LIBS)
+
+reset-crossings-case:
+	bash tests/cases/reset_crossings_bad.sh $(RESET_CROSSINGS_OUT)/case $(RELEASE_1_3_NETLIST) $(SYNTH_NETLIST) \
+	  $(RESET_CROSSINGS_LIBS)
+
 # clock insertion and skew per domain in both modes on the routed layout, macros' clock pins
 # included, with the sign-off run's SS parasitics; and its bad input
 .PHONY: clock-tree clock-tree-case

@@ -6,9 +6,10 @@
 // Rows come from the buffer into the beat register in order; a row that finds
 // the register busy is dropped and fetched again. An abort drains the FIFO of
 // old engine commands, completes every accepted write and clears the rest.
-// Inside the port our reset is taken at our own clock edge. Only the two valid
-// outputs, the take pointer and the return valid see it as it falls, so that
-// the outputs drop with the pin and a reset near an edge changes one register.
+// Inside the port our reset clears the registers at our own clock edge, two
+// edges after the pin. The valid outputs and the handshakes they make see it
+// as it falls, so the outputs drop with the pin, and of the registers that
+// survive the reset only the take pointer and the written count take it.
 module tier_port #(
   parameter int JOB_DEPTH    = 4,
   parameter int WRITES_AHEAD = 4
