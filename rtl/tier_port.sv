@@ -523,7 +523,9 @@ module tier_port #(
       wr_valid_held <= offer_next && state != STATE_CLEAR;
   end
 
-  assign wr_valid = wr_valid_held && rst_n;
+  // A reset pulse shorter than a cycle can release rst_n at the edge where
+  // running falls, one edge before the held valid clears.
+  assign wr_valid = wr_valid_held && running && rst_n;
 
   // ask the buffer for the row that found the register busy
   always_ff @(posedge clk) begin
@@ -546,7 +548,7 @@ module tier_port #(
   // As for the take pointer, our reset picks last.
   logic [7:0] written_live;
 
-  assign written_live = wr_valid_held && wr_ready && beat_row[0] ? written_next ^ (written_next >> 1) : written_gray;
+  assign written_live = wr_valid_held && running && wr_ready && beat_row[0] ? written_next ^ (written_next >> 1) : written_gray;
 
   always_ff @(posedge clk) begin
     if (!outgoing_rst_n || state == STATE_CLEAR)
