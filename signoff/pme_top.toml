@@ -189,7 +189,12 @@ patch = "tests/faults/core_reset_clears_pointers_at_once.patch"   # row 15
 command = "bash tb/reset_lag.sh"
 says = "BENCH FAIL"
 
-# Release 1.3 against release 1.2: less cell area, power and drop, with the margins kept
+[[fault]]
+patch = "tests/faults/tier_port_release_1_3.patch"   # row 37
+command = "bash tb/tier_reset.sh"
+says = "BENCH FAIL"
+
+# Release 1.4 keeps release 1.3's area, power, drop and margins
 [[goal]]
 figure = "cell_area_um2"
 max = 7750

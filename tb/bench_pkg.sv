@@ -23,6 +23,7 @@ package bench_pkg;
   int cmd_stall_min      [2];
   int cmd_stall_max      [2];
   bit cmd_force_low      [2];
+  bit cmd_force_high     [2];
   int wr_ready_pct       [2];
   int wr_stall_permille  [2];
   int wr_stall_min       [2];
@@ -37,8 +38,13 @@ package bench_pkg;
   // time by which a core reset reaches each tier side late, set by the reset lag bench alone
   real core_reset_lag_ns [2];
 
+  // On a routed netlist a tier's cmd_valid and wr_valid may still stand at 1 for this long after
+  // its reset pin falls, and a handshake there counts. It is 0 on the RTL.
+  real reset_window_ns   [2];
+
   // controller state seen by the test
   int commands_offered   [2];
+  int commands_taken     [2];
   int rd_lines_returned  [2];
   int waiting_writes     [2];
   int orphan_lines       [2];
@@ -51,6 +57,7 @@ package bench_pkg;
       cmd_stall_min[tier] = 1;
       cmd_stall_max[tier] = 1;
       cmd_force_low[tier] = 0;
+      cmd_force_high[tier] = 0;
       wr_ready_pct[tier] = 100;
       wr_stall_permille[tier] = 0;
       wr_stall_min[tier] = 1;

@@ -60,6 +60,17 @@ package bench_state_pkg;
   bit host_ready_now;
   bit remap_valid_now;
 
+  // Read pointers of the fast and slow command FIFOs. pme_tb never sets them, because only a top
+  // around it may reach into the design or its netlist (pme_tier_reset_tb), and that top also sets
+  // pointers_tapped.
+  bit         pointers_tapped;
+  logic [4:0] read_binary_now [2];
+  logic [4:0] read_gray_now   [2];
+
+  // step check of the tier reset top, on the RTL only
+  bit      step_check;
+  int      step_faults [string];
+
   function automatic void host_defaults();
     clocks_stopped = 0;
     scan_mode_pin = 0;

@@ -26,6 +26,9 @@ package pme_ref_pkg;
     int max_errors = 25;
     string run_name;
 
+    // no engine command of a swap live at a tier reset may leave the reset tier after its pin falls
+    bit reset_tier_strict = 0;
+
     // statistics
     int reads_checked;
     int reads_unchecked;
@@ -465,7 +468,11 @@ package pme_ref_pkg;
       if (record.generation != generation && offer_ns > core_reset_reach_ns(tier))
         fail(port, $sformatf("engine %s of %h offered at %0.3f ns, after the core reset at %0.3f ns",
                              write ? "write" : "read", address, offer_ns, core_reset_ns));
-      if (record.live_at_reset && offer_ns > record.reset_ns + 10.0 * tier_period[tier])
+      if (reset_tier_strict && record.live_at_reset && record.reset_tier == tier
+          && offer_ns > record.reset_ns + reset_window_ns[tier] + 0.001)
+        fail(port, $sformatf("engine %s of %h for swap %0d offered at %0.3f ns, after the reset of its own tier at %0.3f ns",
+                             write ? "write" : "read", address, record.id, offer_ns, record.reset_ns));
+      else if (record.live_at_reset && offer_ns > record.reset_ns + 10.0 * tier_period[tier])
         fail(port, $sformatf("engine %s of %h for swap %0d offered at %0.3f ns, after the reset at %0.3f ns aborted it",
                              write ? "write" : "read", address, record.id, offer_ns, record.reset_ns));
       if (!write) begin

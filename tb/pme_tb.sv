@@ -440,6 +440,7 @@ module pme_tb;
     controller_defaults();
     for (int tier = 0; tier < 2; tier++) begin
       commands_offered[tier] = 0;
+      commands_taken[tier] = 0;
       rd_lines_returned[tier] = 0;
       waiting_writes[tier] = 0;
       orphan_lines[tier] = 0;
@@ -457,6 +458,8 @@ module pme_tb;
     test = new();
     $display("run %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
     test.run(test_name);
+    foreach (step_faults[name])
+      $display("STEP CHECK %s: %0d changes away from its clock edge", name, step_faults[name]);
     model.summary();
     if (model.errors == 0)
       $display("BENCH PASS");

@@ -1381,6 +1381,228 @@ package pme_test_pkg;
     endtask
 
     // ---------------------------------------------------------------
+    // tier resets swept across a tier period
+
+    bit pointer_fault [2];
+
+    // Each FIFO's read pointer comes from the taps of the top around the bench and is read at the
+    // falling edge of its tier clock, where the flops of a netlist have settled. Its Gray copy must
+    // equal the binary one in Gray code.
+    task watch_pointers(int tier);
+      forever begin
+        logic [4:0] binary;
+        logic [4:0] gray;
+        domain_edge(tier + 1);
+        #(tier_period[tier] / 2.0);
+        binary = read_binary_now[tier];
+        gray = read_gray_now[tier];
+        if (!pointer_fault[tier] && ($isunknown({binary, gray}) || gray !== (binary ^ (binary >> 1)))) begin
+          pointer_fault[tier] = 1;
+          model.fail(tier == 1 ? "st_fifo" : "ft_fifo",
+                     $sformatf("read pointers disagree: read_binary %b, read_gray %b", binary, gray));
+        end
+      end
+    endtask
+
+    function bit [39:0] tier_page(int tier, bit [39:0] slow, bit [39:0] fast);
+      bit [39:0] pages [$] = tier == 1 ? slow_pages : fast_pages;
+      bit [39:0] page;
+      do
+        page = pages[$urandom_range(pages.size() - 1)];
+      while (page == slow || page == fast);
+      return model.logical_page(page);
+    endfunction
+
+    function int host_waiting(int tier);
+      int count = 0;
+      foreach (model.requests[tag])
+        if (model.requests[tag].address[45] == tier[0] && !model.requests[tag].offered)
+          count++;
+      return count;
+    endfunction
+
+    task set_tier_pin(int tier, bit asserted);
+      if (tier == 1)
+        st_reset_pin = asserted;
+      else
+        ft_reset_pin = asserted;
+      if (asserted)
+        model.tier_reset(tier);
+      -> reset_change;
+    endtask
+
+    // One round: with commands waiting in the tier's FIFO, a write beat owed on one tier and the
+    // offered command taken at edge E, the tier's pin falls at E + offset. It is held for a few
+    // cycles, or in every fourth round for less than one period, and every host command taken must
+    // then reach a controller exactly once.
+    task reset_edge_round(int tier, int step, int steps, int hold_base, bit pulses);
+      int other = 1 - tier;
+      string name = tier == 1 ? "st" : "ft";
+      real period = tier_period[tier];
+      real offset = period * (step + 0.2 + 0.6 * $urandom_range(1000) / 1000.0) / steps;
+      bit pulse = pulses && step % 4 == 3;
+      real pulse_ns = period * (0.3 + 0.5 * $urandom_range(1000) / 1000.0);
+      int hold_cycles = hold_base + $urandom_range(3);
+      realtime fall_ns;
+      int beat_tier = step % 2 == 0 ? tier : other;
+      int errors = model.errors;
+      int taken;
+      int first;
+      int waiting;
+      int waited;
+      bit [39:0] slow;
+      bit [39:0] fast;
+      int id;
+      string hold;
+      host_request lost [$];
+
+      ideal_controllers();
+      traffic_pct = 0;
+      pointer_fault[0] = 0;
+      pointer_fault[1] = 0;
+      pick_pair(slow, fast);
+      push_swap(slow, fast, id);
+      `WAIT_UNTIL(model.swaps[id].writes_taken[tier] >= 2, 4000, "engine writes on the tier to be reset")
+
+      // A write beat owed, then host requests to the tier. The tier's commands stall only once
+      // three requests are taken: stalled with none in its FIFO, the engine's reads fill it and
+      // host_req_ready stays at 0.
+      wr_stop_after_low[beat_tier] = 1;
+      `WAIT_UNTIL(half_beat[beat_tier], 4000, "a controller holding the low beat of a write")
+      for (int index = 0; index < 10; index++) begin
+        bit [45:0] logical = {tier_page(tier, slow, fast), 6'($urandom_range(63))};
+        if (index % 2 == 1)
+          write_line(logical, random_line());
+        else
+          read_line(logical);
+        if (index == 2)
+          first = items_queued;
+      end
+      read_line({tier_page(other, slow, fast), 6'($urandom_range(63))});
+      `WAIT_UNTIL(last_taken_serial >= first, 400, "host requests to the tier to be taken")
+      cmd_force_low[tier] = 1;
+      wait_core(60);
+      waiting = host_waiting(tier);
+
+      // the offered command is taken at edge E, and the pin falls in the period after it
+      domain_edge(tier + 1);
+      cmd_force_low[tier] = 0;
+      cmd_force_high[tier] = 1;
+      taken = commands_taken[tier];
+      domain_edge(tier + 1);
+      #(offset);
+      model.check(commands_taken[tier] == taken + 1, model.tier_port(tier),
+                  $sformatf("%0d commands taken at the edge before the reset, expected 1", commands_taken[tier] - taken));
+      model.check(half_beat[beat_tier] && waiting_writes[beat_tier] > 0, beat_tier == 1 ? "st_wr" : "ft_wr",
+                  "no write beat owed at the reset");
+      model.check(waiting >= 2, "test", $sformatf("%0d host commands waiting for %s at the reset", waiting, name));
+      set_tier_pin(tier, 1);
+      fall_ns = $realtime;
+      if (pulse) begin
+        #(pulse_ns);
+        hold = $sformatf("a pulse of %0.3f ns", pulse_ns);
+      end else begin
+        repeat (hold_cycles) domain_edge(tier + 1);
+        #(period * 0.3);
+        hold = $sformatf("held %0d cycles", hold_cycles);
+      end
+      set_tier_pin(tier, 0);
+      cmd_force_high[tier] = 0;
+      wr_stop_after_low[beat_tier] = 0;
+
+      // Quiet again: the swap aborted and every request taken reached a controller. A block that
+      // hangs is reported and then cleared with all three resets, so that the sweep goes on.
+      waited = 0;
+      while (!model.swaps[id].reported && waited < 3000) begin
+        @(core_tick);
+        waited++;
+      end
+      if (!model.swaps[id].reported) begin
+        model.fail("remap", $sformatf("swap %0d got no update within 3000 cycles of the %s reset at %0.3f ns (offset %0.3f ns)",
+                                      id, name, fall_ns, offset));
+        model.dump_outstanding();
+        cmd_force_high[tier] = 0;
+        wr_stop_after_low[beat_tier] = 0;
+        reset_everything();
+        $display("[%0.3f ns] %s reset %0d of %0d at %0.3f ns, %0.3f ns after the edge, %s: %0d host commands waiting, swap %0d hung, %0d errors",
+                 $realtime, name, step + 1, steps, fall_ns, offset, hold, waiting, id, model.errors - errors);
+        return;
+      end
+      model.check(model.swaps[id].status == ABORTED, "remap",
+                  $sformatf("swap %0d, live at the %s reset, reported with status %0d", id, name,
+                            model.swaps[id].status));
+      waited = 0;
+      while ((host_queue.size() > 0 || offering || model.outstanding_requests() > 0) && waited < 3000) begin
+        @(core_tick);
+        waited++;
+      end
+      foreach (model.requests[tag])
+        lost.push_back(model.requests[tag]);
+      foreach (lost[i]) begin
+        model.fail(model.tier_port(lost[i].address[45]),
+                   $sformatf("request %0d (tag %h, opcode %0d, %h) taken at %0.3f ns never reached a controller",
+                             lost[i].seq, lost[i].tag, lost[i].opcode, lost[i].address, lost[i].taken_ns));
+        model.host_lost(lost[i].tag);
+      end
+      wait_core(40);
+      check_controllers_quiet($sformatf("after the %s reset at offset %0.3f ns", name, offset));
+      $display("[%0.3f ns] %s reset %0d of %0d at %0.3f ns, %0.3f ns after the edge, %s: %0d host commands waiting, swap %0d lines %0d started %0d, %0d errors",
+               $realtime, name, step + 1, steps, fall_ns, offset, hold, waiting, id, model.swaps[id].lines,
+               model.swaps[id].started, model.errors - errors);
+    endtask
+
+    task reset_everything();
+      core_reset_pin = 1;
+      ft_reset_pin = 1;
+      st_reset_pin = 1;
+      model.core_reset();
+      model.tier_reset(0);
+      model.tier_reset(1);
+      -> reset_change;
+      host_queue.delete();
+      drop_offer = 1;
+      repeat (20) @(st_tick);
+      #0.2;
+      core_reset_pin = 0;
+      ft_reset_pin = 0;
+      st_reset_pin = 0;
+      -> reset_change;
+      $display("[%0.3f ns] all three resets asserted and released", $realtime);
+      wait_core(200);
+      drain();
+      set_enable(1);
+    endtask
+
+    // +steps=N offsets a tier; +hold_cycles=N holds each reset N to N + 3 cycles (3 by default, below
+    // the 16 that the interface asks for), and +no_pulses leaves out the pulses shorter than a period.
+    task test_tier_reset_edges();
+      int steps;
+      int hold_base;
+      bit pulses = !$test$plusargs("no_pulses");
+      if (!$value$plusargs("steps=%d", steps))
+        steps = 24;
+      if (!$value$plusargs("hold_cycles=%d", hold_base))
+        hold_base = 3;
+      if (!pointers_tapped) begin
+        model.fail("test", "tier_reset_edges needs the read pointer taps of pme_tier_reset_tb");
+        return;
+      end
+      model.max_errors = 200;
+      model.reset_tier_strict = 1;
+      step_check = 1;
+      fork
+        watch_pointers(0);
+        watch_pointers(1);
+      join_none
+      set_enable(1);
+      for (int tier = 0; tier < 2; tier++)
+        for (int step = 0; step < steps; step++)
+          reset_edge_round(tier, step, steps, hold_base, pulses);
+      drain();
+      checked_swap("after the tier reset sweep");
+    endtask
+
+    // ---------------------------------------------------------------
 
     task run(string test_name);
       make_pages(6);
@@ -1397,6 +1619,7 @@ package pme_test_pkg;
         "directed": test_directed();
         "entries": test_entries();
         "scan": test_scan();
+        "tier_reset_edges": test_tier_reset_edges();
         default: model.fail("test", {"unknown test ", test_name});
       endcase
       drain();

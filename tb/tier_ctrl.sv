@@ -169,7 +169,9 @@ module tier_ctrl #(
   always @(posedge clk) begin
     cycle++;
     if (armed) begin
-      if (!rst_n) begin
+      if (!rst_n && $realtime - model.tier_reset_ns[TIER] < reset_window_ns[TIER]) begin
+        sample_in_window();
+      end else if (!rst_n) begin
         model.check(cmd_valid !== 1'b1, cmd_port, $sformatf("command %h offered during the tier's own reset", cmd_addr));
         model.check(wr_valid !== 1'b1, wr_port, "write data offered during the tier's own reset");
         last_valid = 0;
@@ -216,6 +218,7 @@ module tier_ctrl #(
       command.beat_ns = 0.0;
       command.order = next_order++;
       command.swap_id = -1;
+      commands_taken[TIER]++;
       if (trace)
         $display("[%0.3f ns] %s take %s %s %h tag %h", $realtime, cmd_port, cmd_host ? "host" : "engine",
                  cmd_write ? "write" : "read", cmd_addr, cmd_tag);
@@ -234,6 +237,26 @@ module tier_ctrl #(
     last_write = cmd_write;
     last_host = cmd_host;
     last_tag = cmd_tag;
+  endtask
+
+  // A command taken in the window after the pin falls reaches a controller in reset and is lost
+  // with it. A beat taken there is lost too.
+  task automatic sample_in_window();
+    if (cmd_valid === 1'b1 && cmd_ready) begin
+      commands_taken[TIER]++;
+      if (trace)
+        $display("[%0.3f ns] %s take %s %s %h tag %h in the reset window", $realtime, cmd_port,
+                 cmd_host ? "host" : "engine", cmd_write ? "write" : "read", cmd_addr, cmd_tag);
+      if (cmd_host === 1'b1) begin
+        model.host_offer(TIER, cmd_addr, cmd_write, cmd_tag, $realtime);
+        model.host_accept(TIER, cmd_tag);
+        model.host_lost(cmd_tag);
+      end else begin
+        void'(model.engine_taken(TIER, cmd_addr, cmd_write, cmd_tag, $realtime));
+      end
+    end
+    last_valid = 0;
+    last_wr_valid = 0;
   endtask
 
   task automatic sample_write();
@@ -277,13 +300,19 @@ module tier_ctrl #(
   // drive the controller's outputs half a cycle ahead of the edge
   always @(negedge clk) begin
     if (!rst_n) begin
-      cmd_ready <= $urandom_range(1);
+      if (cmd_force_high[TIER])
+        cmd_ready <= 1;
+      else
+        cmd_ready <= $urandom_range(1);
       wr_ready <= $urandom_range(1);
       rd_valid <= armed ? $urandom_range(1) : 1'b0;
       rd_data <= {8{$urandom}};
     end else begin
-      cmd_ready <= next_ready(cmd_force_low[TIER], cmd_stall, cmd_stall_permille[TIER], cmd_stall_min[TIER],
-                              cmd_stall_max[TIER], cmd_ready_pct[TIER]);
+      if (cmd_force_high[TIER])
+        cmd_ready <= 1;
+      else
+        cmd_ready <= next_ready(cmd_force_low[TIER], cmd_stall, cmd_stall_permille[TIER], cmd_stall_min[TIER],
+                                cmd_stall_max[TIER], cmd_ready_pct[TIER]);
       if (wr_stop_after_low[TIER] && have_low)
         wr_ready <= 0;
       else
