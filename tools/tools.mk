@@ -37,6 +37,9 @@ EQUIV_CHECK = NUM_CORES=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) tools/equiv.sh
 # scan shift through every chain of a routed netlist, in the simulator
 SCAN_SHIFT = env FLOW_HOME=$(FLOW_HOME) bash tools/scan_shift.sh
 
+# tier reset sweep of a routed netlist with its own layout's delays, in the simulator
+RESET_SWEEP = env FLOW_HOME=$(FLOW_HOME) bash tools/reset_sweep.sh
+
 # The layout tool also writes the hand-off abstract and the Liberty models of the routed block.
 VIEWS_PNR = $(PNR_EXE) -threads $(FLOW_THREADS) -exit
 
