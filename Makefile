@@ -84,8 +84,10 @@ scan-shift-case:
 # The mean clock arrival that the budgets count from is measured in a session of its own for each mode
 # and corner (logs/arrival_MODE_CORNER.tsv), because corners that share a session mix their delays.
 # The models are written by the layout tool's timer. Sessions of sign-off's timer, one a mode and
-# corner and run side by side, then time every input of each model again and raise the tables that
-# ask less than the block needs, listing them (logs/arcs_MODE_CORNER.tsv).
+# corner and run side by side, then time every input, output and clock pin of each model again and
+# move each table that asks less than the block needs, listing them (logs/arcs_MODE_CORNER.tsv). The
+# outputs and clock pins are timed at the slews that the flat SDC's driving cells give at the clock
+# ports (logs/slews_CORNER.tsv).
 .PHONY: views views-check views-check-case
 VIEWS_OUT ?= $(FLOW_BUILD)/views
 VIEWS_CORNERS = SS TT FF
@@ -113,6 +115,11 @@ views:
 	    $(VIEWS_ENV) CORNER=$$corner MODE=$$mode SPEF_FILE=$(VIEWS_OUT)/pme_top_$$corner.spef $(VIEWS_OPENROAD) \
 	      scripts/clock_arrivals.tcl $(call views_log,arrival_$${mode}_$$corner); \
 	  done; \
+	done
+	for corner in $(VIEWS_CORNERS); do \
+	  $(VIEWS_ENV) CORNER=$$corner SPEF_FILE=$(VIEWS_OUT)/pme_top_$$corner.spef \
+	    SLEWS_SDC=$(VIEWS_OUT)/pme_top_$(firstword $(VIEWS_MODES)).sdc SLEWS_FILE=$(VIEWS_OUT)/logs/slews_$$corner.tsv \
+	    $(VIEWS_OPENROAD) flow/views_slews.tcl $(call views_log,slews_$$corner); \
 	done
 	python3 -c 'import sys; sys.path.insert(0, "scripts"); import model_arcs; \
 	  [model_arcs.register_libraries(corner, sys.argv[1]) for corner in sys.argv[2:]]' $(VIEWS_OUT)/logs $(VIEWS_CORNERS)
@@ -173,9 +180,10 @@ handoff-figures-case:
 # Every port arc of the Liberty models, and the clock pins' insertion, pulse width and period arcs,
 # against OpenSTA's timing of the routed layout with the views' SPEF and flat SDCs, each mode and
 # corner in sessions of its own (about 25 minutes each). Only an arc that asks less of the top than
-# the block needs fails; one that asks more is listed. The cases lower one setup arc and raise the
-# earliest insertion of core_clk in copies of the func SS model, and each must be reported; they take
-# the block's figures of the last model-arcs run.
+# the block needs fails; one that asks more is listed. The cases alter copies of the func SS model
+# (one setup arc lowered, the earliest insertion of core_clk and the earliest falling output of
+# ft_wr_valid made later, the latest falling insertion of st_clk made earlier), and each must be
+# reported; they take the block's figures of the last model-arcs run.
 .PHONY: model-arcs model-arcs-case
 MODEL_ARCS = python3 scripts/model_arcs.py $(VIEWS_OUT) --def $(FLOW_RESULTS)/6_final.def
 MODEL_ARCS_JOBS ?= 2

@@ -18,17 +18,7 @@ CORNERS = ("SS", "TT", "FF")
 TIMEOUT_S = 3600
 
 SLEWS_TCL = """
-source flow/views_load.tcl
-read_sdc $::env(ARCS_SDC)
-set out [open $::env(ARCS_OUT) w]
-foreach port [get_ports *] {
-  set row [list [get_full_name $port]]
-  foreach name {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
-    lappend row [get_property $port $name]
-  }
-  puts $out [join $row \\t]
-}
-close $out
+source flow/views_slews.tcl
 puts "arcs: done"
 """
 
@@ -90,32 +80,9 @@ foreach port [all_inputs] {
   }
 }
 
-# A clock-to-output delay is the same under a crossing bound, but its hold false path would hide the
-# early one, so the outputs are timed without the path exceptions.
-namespace eval ::arcs {}
-foreach command {set_false_path set_max_delay set_min_delay set_multicycle_path} {
-  proc ::arcs::$command {args} {
-    set points {}
-    for {set at 0} {$at < [llength $args]} {incr at} {
-      set option [lindex $args $at]
-      if {$option in {-from -to -through -rise_from -fall_from -rise_to -fall_to -rise_through -fall_through}} {
-        lappend points $option [lindex $args [incr at]]
-      }
-    }
-    unset_path_exceptions {*}$points
-  }
-}
-set sdc [open $::env(ARCS_SDC)]
-set statement ""
-foreach line [split [read $sdc] \\n] {
-  append statement [string trimright $line \\\\] " "
-  if {[string index $line end] eq "\\\\"} continue
-  if {[regexp {^(set_false_path|set_max_delay|set_min_delay|set_multicycle_path)\\M} $statement]} {
-    namespace eval ::arcs $statement
-  }
-  set statement ""
-}
-close $sdc
+# outputs without the path exceptions
+set sdc_file $::env(ARCS_SDC)
+source flow/views_unset.tcl
 
 # outputs: the worst path from each clock edge to each port transition
 foreach port [all_outputs] {
@@ -620,8 +587,8 @@ def main():
                 "SPEF_FILE": os.path.join(views, f"{DESIGN}_{corner}.spef")}
         # both modes take their drives and loads from the same boundary constraints
         jobs.append((f"slews_{corner}", SLEWS_TCL,
-                     dict(base, ARCS_SDC=os.path.join(views, f"{DESIGN}_{options.modes[0]}.sdc"),
-                          ARCS_OUT=os.path.join(work, f"slews_{corner}.tsv"))))
+                     dict(base, SLEWS_SDC=os.path.join(views, f"{DESIGN}_{options.modes[0]}.sdc"),
+                          SLEWS_FILE=os.path.join(work, f"slews_{corner}.tsv"))))
         for mode in options.modes:
             timed = dict(base, ARCS_SDC=sdcs[mode][0], ARCS_LIBS=os.path.join(work, "liberty"),
                          ARCS_SLEWS=os.path.join(work, f"slews_{corner}.tsv"))
@@ -686,10 +653,15 @@ def main():
     return 1 if totals["failed"] else 0
 
 
-# Bad inputs: a setup arc of a copy of a model lowered by 20 ps, and the earliest clock insertion of
-# another copy raised by 20 ps, must each be reported as asking less, and nothing else.
+# Bad inputs, each in a copy of a model, each to be reported as asking less and nothing else: a setup
+# arc lowered by 20 ps, the earliest clock insertion of core_clk raised by 20 ps, the earliest falling
+# output of ft_wr_valid made 20 ps later (the writer gives the earliest arc first) and the latest
+# falling insertion of st_clk made 20 ps earlier.
 CASES = (("setup_arc", "ft_rd_data[0]", "setup_rising", "rise_constraint", -20.0, " in ", " max:"),
-         ("clock_insertion", "core_clk", "min_clock_tree_path", "cell_rise", 20.0, " clock insertion min", ":"))
+         ("clock_insertion", "core_clk", "min_clock_tree_path", "cell_rise", 20.0, " clock insertion min", ":"),
+         ("early_output", "ft_wr_valid", "rising_edge", "cell_fall", 20.0, " out ", " fall min:"),
+         ("late_insertion", "st_clk", "max_clock_tree_path", "cell_fall", -20.0, " clock insertion max",
+          " fall-edge:"))
 
 
 def altered_copy(source, copy, pin, timing_type, table, shift):
