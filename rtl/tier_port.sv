@@ -276,10 +276,12 @@ module tier_port #(
   // since the FIFO no longer holds them, and drops engine commands. With the
   // core in reset as well, nothing is kept. A core reset alone leaves the
   // offered command up until the controller takes it, because that controller
-  // is still running, and drops the one behind it.
+  // is still running, and drops the one behind it. An abort drops an engine
+  // command behind the offered one, since its swap is over.
   assign drop_all = !running && !core_running;
   assign drop_offered = !running && offered_engine;
-  assign drop_second = used == 2'd2 && ((!running && second_engine && !offered_engine) || (running && !core_running));
+  assign drop_second = used == 2'd2 && ((!running && second_engine && !offered_engine) || (running && !core_running)
+                                         || (running && state == STATE_DRAIN && second_engine));
 
   // our reset takes the offer down at once
   assign cmd_valid = offered && running && rst_n;
@@ -627,8 +629,10 @@ module tier_port #(
     end
   end
 
+  // Writes that a dropped slot held were launched and never taken, so the
+  // drain waits for the writes the controller took.
   assign drain_done = drain_armed && drain_count == '0 && !engine_pending
-                      && launched[6:0] == done_lines[6:0];
+                      && accepted == done_lines[6:0];
 
   // checks
   assert property (@(posedge clk) disable iff (running !== 1'b1 || !rst_n)
