@@ -58,6 +58,27 @@ reset-crossings-case:
 	bash tests/cases/reset_crossings_bad.sh $(RESET_CROSSINGS_OUT)/case $(RELEASE_1_3_NETLIST) $(SYNTH_NETLIST) \
 	  $(RESET_CROSSINGS_LIBS)
 
+# The tier reset sweep (tb/tier_reset.sh's test) on the routed netlist with its own delays at SS, from
+# sign-off's parasitics; its bad input is release 1.3's routed layout, extracted here, on which the
+# sweep must lose or double a command, or find the FIFO's pointers disagreeing.
+.PHONY: reset-sweep reset-sweep-case
+RESET_SWEEP_OUT ?= $(FLOW_BUILD)/reset_sweep
+
+reset-sweep:
+	$(RESET_SWEEP) $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.def $(SIGNOFF_OUT)/parasitics/SS.spef $(RESET_SWEEP_OUT) SS
+
+reset-sweep-case: $(RELEASE_1_3_DEF)
+	@mkdir -p $(RESET_SWEEP_OUT)/case
+	-DEF_FILE=$(RELEASE_1_3_DEF) EXTRACT_SPEF=$(RESET_SWEEP_OUT)/case/release_1_3.spef $(RESET_PATH) \
+	  > $(RESET_SWEEP_OUT)/case/extract.log 2>&1
+	@if SWEEP_SEEDS=1 $(RESET_SWEEP) $(RELEASE_1_3_DIR)/build/pme_top/results/asap7/pme_top/base/6_final.v $(RELEASE_1_3_DEF) \
+	    $(RESET_SWEEP_OUT)/case/release_1_3.spef $(RESET_SWEEP_OUT)/case SS > $(RESET_SWEEP_OUT)/case/sweep.log 2>&1; then \
+	  echo "reset sweep case release_1_3: FAIL, the sweep passed"; exit 1; fi
+	@grep -E 'ERROR .*(pointers disagree|never reached|no outstanding request|twice)' $(RESET_SWEEP_OUT)/case/sim.SS.seed1.log | head -5
+	@grep -qE 'ERROR .*(pointers disagree|never reached|no outstanding request|twice)' $(RESET_SWEEP_OUT)/case/sim.SS.seed1.log \
+	  || { echo "reset sweep case release_1_3: FAIL, no lost, doubled or split command"; exit 1; }
+	@echo "reset sweep cases: 1 passed, 0 failed"
+
 # clock insertion and skew per domain in both modes on the routed layout, macros' clock pins
 # included, with the sign-off run's SS parasitics; and its bad input
 .PHONY: clock-tree clock-tree-case

@@ -35,7 +35,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_crossing.tcl
 
 # Scan: flops swapped for their scan twins at the floorplan, chains stitched after a first placement
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export SCAN_CHAIN_MAX_FLOPS = 1000
@@ -53,9 +53,12 @@ export PLACE_DENSITY = 0.62
 # Port buffers in RVT, since SLVT is kept for timing repair
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 
-# Hold repair margin in ps. Sign-off read FF hold 3.6 ps below the flow's margin of 10 ps in run 8,
-# and the release aims at 10 ps at sign-off.
-export HOLD_SLACK_MARGIN = 16
+# Hold repair margin in ps before routing. Sign-off read FF hold 3.6 ps below the flow's margin of
+# 10 ps in run 8, and the release aims at 10 ps at sign-off. The step after routing (hold_eco.tcl)
+# repairs every endpoint under 12 ps on the extracted wires, so the margin before routing need not
+# cover the routing's error as well: at 12 ps instead of 16, trial P of release 1.4 took 2,515 hold
+# buffers and a cell area of 7,711.5 um2 (7,765.9 to 7,857.9 um2 at 16 in trials C to N).
+export HOLD_SLACK_MARGIN = 12
 
 # Setup repair margin in ps. The release aims at 3 % of each period at sign-off (30 ps for core_clk),
 # and sign-off read the worst core path some 10 ps below the flow's estimate in a trial.

@@ -79,29 +79,35 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 	$(ORFS) do-gds
 
 # Sign-off of the final layout of this build, then every own check of it. Sign-off's [frozen] table
-# compares the outline and pins with release 1.2's routed layout, which is rebuilt from its commit.
+# compares the outline and pins with release 1.3's routed layout, which is rebuilt from its commit.
 SIGNOFF_CONFIG ?= signoff/pme_top.toml
 SIGNOFF_OUT ?= build/signoff/pme_top
 
 SIGNOFF_ARGS ?=
-SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) -D build=$(FLOW_BUILD) -D release_1_2=$(RELEASE_1_2_DIR) \
+SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) -D build=$(FLOW_BUILD) -D release_1_3=$(RELEASE_1_3_DIR) \
   --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 .PHONY: signoff
-signoff: gds release-1.2
+signoff: gds release-1.3
 	mkdir -p $(OWN_OUT)
 	$(SIGNOFF_RUN) | tee $(OWN_OUT)/signoff.log; \
 	  bash scripts/own_checks.sh --signoff-log $(OWN_OUT)/signoff.log $(OWN_OUT) $(OWN_CHECKS)
 
-# Release 1.2's routed layout from its own commit and flow, with eight threads as it was signed off.
-# Its DEF must come out byte for byte as signed off.
-.PHONY: release-1.2
+# A release's routed layout from its own commit and flow, with eight threads as it was signed off.
+# Its DEF must come out byte for byte as signed off. Release 1.3 is the [frozen] reference, and the
+# reset-path cases take release 1.2's.
+.PHONY: release-1.2 release-1.3
 RELEASE_1_2 = fb53997
 RELEASE_1_2_DIR ?= build/release_1_2
 RELEASE_1_2_DEF = $(RELEASE_1_2_DIR)/build/pme_top/eco/results/asap7/pme_top/base/6_final.def
 RELEASE_1_2_SHA1 = 0eaaf082a487
+RELEASE_1_3 = 72509e3
+RELEASE_1_3_DIR ?= build/release_1_3
+RELEASE_1_3_DEF = $(RELEASE_1_3_DIR)/build/pme_top/results/asap7/pme_top/base/6_final.def
+RELEASE_1_3_SHA1 = 22e39bea239b
 
 release-1.2: $(RELEASE_1_2_DEF)
+release-1.3: $(RELEASE_1_3_DEF)
 
 $(RELEASE_1_2_DEF):
 	rm -rf $(RELEASE_1_2_DIR)
@@ -111,6 +117,15 @@ $(RELEASE_1_2_DEF):
 	  || { tail -20 $(RELEASE_1_2_DIR).log; exit 1; }
 	@sha1sum $@ | cut -c1-12 | grep -qx $(RELEASE_1_2_SHA1) \
 	  || { echo "release 1.2: $@ is not the signed-off layout (sha1 $(RELEASE_1_2_SHA1))"; exit 1; }
+
+$(RELEASE_1_3_DEF):
+	rm -rf $(RELEASE_1_3_DIR)
+	mkdir -p $(RELEASE_1_3_DIR)
+	git archive $(RELEASE_1_3) | tar -x -C $(RELEASE_1_3_DIR)
+	MAKEFLAGS= MAKEOVERRIDES= $(MAKE) --no-print-directory -C $(RELEASE_1_3_DIR) FLOW_THREADS=8 gds > $(RELEASE_1_3_DIR).log 2>&1 \
+	  || { tail -20 $(RELEASE_1_3_DIR).log; exit 1; }
+	@sha1sum $@ | cut -c1-12 | grep -qx $(RELEASE_1_3_SHA1) \
+	  || { echo "release 1.3: $@ is not the signed-off layout (sha1 $(RELEASE_1_3_SHA1))"; exit 1; }
 
 # The logs go beside the sign-off folder, which sign-off empties on each run. Each check runs as
 # its own target does, with scan shift and four-state simulation writing into the log folder.
@@ -125,6 +140,7 @@ OWN_CHECKS = \
   cell-shares '$(OWN_MAKE) cell-shares' \
   clock-tree '$(OWN_MAKE) clock-tree' \
   reset-path '$(OWN_MAKE) reset-path' \
+  reset-crossings '$(OWN_MAKE) reset-crossings' \
   route-overflow '$(OWN_MAKE) route-overflow' \
   check-floorplan '$(OWN_MAKE) check-floorplan'
 
@@ -238,10 +254,10 @@ check-floorplan-cases: $(FLOW_RESULTS)/3_3_place_gp.odb.def
 	echo "check-floorplan cases: $$(( $(words $(FLOORPLAN_CASES)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Global-routing overflow at the end of the congestion passes, no worse than release 1.2's 228 tracks
+# Global-routing overflow at the end of the congestion passes, no worse than release 1.3's 124 tracks
 # at the same reserve, and its bad inputs
 .PHONY: route-overflow route-overflow-case
-ROUTE_OVERFLOW_MAX = 228
+ROUTE_OVERFLOW_MAX = 124
 
 route-overflow:
 	$(ROUTE_OVERFLOW) $(FLOW_LOGS)/5_1_grt.log $(ROUTE_OVERFLOW_MAX)
@@ -260,14 +276,18 @@ area-by-function:
 	DEF_FILE=$(FLOW_RESULTS)/6_final.def SYNTH_NETLIST=$(SYNTH_NETLIST) openroad -no_init -exit scripts/area_by_function.tcl
 
 # Reset assertion paths from the three reset pins to the six gated outputs of the routed layout, clear
-# arcs traced, with sign-off's SS parasitics. Its bad inputs: release 1.2's layout, whose four tier
-# outputs miss the bound, extracted here, and bounds tighter than every path on this layout.
+# arcs traced, with sign-off's parasitics, and the tier ports' counting registers against their pins
+# at SS and FF. Its bad inputs: release 1.2's layout, whose four tier outputs miss the bound,
+# extracted here; bounds tighter than every path on this layout; and tier clocks that reach the
+# counting registers 250 ps early.
 .PHONY: reset-path reset-path-case
 RESET_PATH = openroad -no_init -threads 1 -exit scripts/reset_path.tcl
 RESET_PATH_CASES ?= $(FLOW_BUILD)/reset_path_cases
 
 reset-path:
-	DEF_FILE=$(FLOW_RESULTS)/6_final.def SPEF_FILE=$(SIGNOFF_OUT)/parasitics/SS.spef $(RESET_PATH)
+	CORNER=SS DEF_FILE=$(FLOW_RESULTS)/6_final.def SPEF_FILE=$(SIGNOFF_OUT)/parasitics/SS.spef $(RESET_PATH); ss=$$?; \
+	CORNER=FF DEF_FILE=$(FLOW_RESULTS)/6_final.def SPEF_FILE=$(SIGNOFF_OUT)/parasitics/FF.spef $(RESET_PATH); ff=$$?; \
+	[ $$ss -eq 0 ] && [ $$ff -eq 0 ]
 
 reset-path-case: $(RELEASE_1_2_DEF)
 	@mkdir -p $(RESET_PATH_CASES)
@@ -276,10 +296,15 @@ reset-path-case: $(RELEASE_1_2_DEF)
 	  echo "reset path case release_1_2: FAIL, the check passed"; exit 1; fi
 	@grep '^FAIL' $(RESET_PATH_CASES)/release_1_2.log
 	@test $$(grep -c '^FAIL [fs]t_\(cmd\|wr\)_valid: from [fs]t_rst_n, .*slack -' $(RESET_PATH_CASES)/release_1_2.log) -eq 4 \
-	  && test $$(grep -c '^FAIL' $(RESET_PATH_CASES)/release_1_2.log) -eq 4
+	  && test $$(grep -c '^FAIL [a-z_]*: from' $(RESET_PATH_CASES)/release_1_2.log) -eq 4
 	@if DEF_FILE=$(FLOW_RESULTS)/6_final.def SPEF_FILE=$(SIGNOFF_OUT)/parasitics/SS.spef \
 	    EXTRA_SDC=tests/cases/reset_path_tight_all.sdc $(RESET_PATH) > $(RESET_PATH_CASES)/tight.log 2>&1; then \
 	  echo "reset path case tight: FAIL, the check passed"; exit 1; fi
-	@grep '^FAIL' $(RESET_PATH_CASES)/tight.log
-	@test $$(grep -c '^FAIL .*slack -' $(RESET_PATH_CASES)/tight.log) -eq 6
-	@echo "reset path cases: 2 passed, 0 failed"
+	@grep '^FAIL .*slack -' $(RESET_PATH_CASES)/tight.log
+	@test $$(grep -c '^FAIL [a-z_]*: from .*slack -' $(RESET_PATH_CASES)/tight.log) -eq 6
+	@if DEF_FILE=$(FLOW_RESULTS)/6_final.def SPEF_FILE=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	    EXTRA_SDC=tests/cases/reset_path_early_clock.sdc $(RESET_PATH) > $(RESET_PATH_CASES)/early_clock.log 2>&1; then \
+	  echo "reset path case early_clock: FAIL, the check passed"; exit 1; fi
+	@grep '^FAIL .*counted by' $(RESET_PATH_CASES)/early_clock.log
+	@test $$(grep -c '^FAIL [fs]t_\(cmd\|wr\)_valid counted by .*margin -' $(RESET_PATH_CASES)/early_clock.log) -eq 4
+	@echo "reset path cases: 3 passed, 0 failed"

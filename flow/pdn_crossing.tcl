@@ -5,10 +5,12 @@
 # nets between the two halves of the strip cross there, and each stack from an M9 strap to a rail
 # takes a track of M4 and of M6 at every rail it meets. In this column every other stack of each
 # strap is left out, so a rail between is fed along its own length from the stacks beside it.
+# Release 1.4 widens the column to 158-180 um, since its tier ports' two command slots and their
+# reset buffers add nets on both sides of the old one.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set column_start [expr {round(164.0 * $dbu)}]
-set column_end [expr {round(178.0 * $dbu)}]
+set column_start [expr {round(158.0 * $dbu)}]
+set column_end [expr {round(180.0 * $dbu)}]
 
 set removed 0
 foreach net_name {VDD VSS} {

@@ -208,6 +208,13 @@ set domains {
   st_rst_n u_slow_reset_slow {st_cmd_valid st_wr_valid}
   core_rst_n u_core_reset_core {host_req_ready remap_valid}
 }
+
+# Registers of each tier port that take the reset as it falls (the slots' take pointer and the
+# written-line count)
+set survivor_patterns {
+  u_fast_reset_fast {^u_ft_port\\?\.(take_gray|written_gray)\\?\[}
+  u_slow_reset_slow {^u_st_port\\?\.(take_gray|written_gray)\\?\[}
+}
 set clear_arcs $::sta_preset_clear_arcs_enabled
 set ::sta_preset_clear_arcs_enabled 1
 set arrivals_before {}
@@ -266,9 +273,10 @@ foreach {pin synchronizer ports} $domains {
     }
     set port_buffer [$port_driver getInst]
     lassign [reset_outputs::trace_back [[lindex [reset_outputs::signal_inputs $port_buffer] 0] getNet]] gate_pin inversions between
-    if {$gate_pin eq "NULL" || [reset_outputs::is_port $gate_pin] || $inversions} {
-      error "reset outputs: no gate drives the port buffer of $port through buffers"
+    if {$gate_pin eq "NULL" || [reset_outputs::is_port $gate_pin]} {
+      error "reset outputs: no gate drives the port buffer of $port through buffers and inverters"
     }
+    set port_inverted [expr {$inversions % 2}]
     set gate [$gate_pin getInst]
 
     # The reset comes to one input, from the synchronizer's output itself where the gate also takes
@@ -309,8 +317,8 @@ foreach {pin synchronizer ports} $domains {
     }
     puts "reset outputs: $port through [$gate getName] ([reset_outputs::master $gate]) and [$port_buffer getName],\
       reset on [[$reset_pin getMTerm] getName] from [$root_net getName] through $parity inverters,\
-      [llength $between] buffers between gate and port buffer"
-    lappend gates [list $port $port_buffer $gate $reset_pin $root_net $parity $between]
+      [llength $between] cells between gate and port buffer[expr {$port_inverted ? ", inverting" : ""}]"
+    lappend gates [list $port $port_buffer $gate $reset_pin $root_net $parity $between $port_inverted]
   }
 
   # Pins on the top edge place their cells downwards.
@@ -415,7 +423,7 @@ foreach {pin synchronizer ports} $domains {
   # Each gate and its port buffer go beside the port, and whatever else reads the gate's output
   # hangs on a buffer there.
   foreach entry $gates {
-    lassign $entry port port_buffer gate reset_pin root_net parity between
+    lassign $entry port port_buffer gate reset_pin root_net parity between port_inverted
     set gate_net [reset_outputs::output $gate]
     if {[llength $between]} {
       [$port_buffer findITerm A] disconnect
@@ -427,7 +435,8 @@ foreach {pin synchronizer ports} $domains {
     set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
     reset_outputs::move $port_buffer $port_x [reset_outputs::row_y $top 0]
     reset_outputs::move $gate $port_x [reset_outputs::row_y $top 1]
-    reset_outputs::resize $port_buffer BUFx4f_ASAP7_75t_SL
+    # An odd number of inverters past the gate turns the port buffer into an inverter.
+    reset_outputs::resize $port_buffer [expr {$port_inverted ? "INVx4_ASAP7_75t_SL" : "BUFx4f_ASAP7_75t_SL"}]
     reset_outputs::resize $gate [reset_outputs::fast_variant $gate]
     set inside [reset_outputs::hang_loads $gate_net [list [$port_buffer findITerm A]] ${port}_inside $port_x \
       [reset_outputs::row_y $top 2]]
@@ -441,6 +450,56 @@ foreach {pin synchronizer ports} $domains {
     lappend kept [$feeder findITerm A]
     lappend feeders $feeder
     lappend changed $feeder $gate $port_buffer
+  }
+
+  # The registers that see the reset as it falls must see it early enough that a command or a beat
+  # that the port's pins show not taken at an edge is never counted as taken inside. Their clock
+  # comes a tree's insertion after the pins' edge, so the reset pins of their cones take the root
+  # from buffers of their own beside it, ahead of the rest of the tree (make reset-path checks it).
+  if {[dict exists $survivor_patterns $synchronizer]} {
+    set pattern [dict get $survivor_patterns $synchronizer]
+    set roots [list $stage2 {*}$scan_gates]
+    set gate_pins [lmap entry $gates {lindex $entry 3}]
+    set entries {}
+    set registers 0
+    foreach inst [$block getInsts] {
+      if {![regexp $pattern [$inst getName]] || [$inst findITerm D] eq "NULL"} continue
+      incr registers
+      set nets [list [[$inst findITerm D] getNet]]
+      set seen {}
+      while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL" || [$net getName] in $seen} continue
+        lappend seen [$net getName]
+        set pin [reset_outputs::driver $net]
+        if {$pin eq "NULL" || [[$pin getInst] findITerm CLK] ne "NULL"} continue
+        foreach iterm [reset_outputs::signal_inputs [$pin getInst]] {
+          lassign [reset_outputs::trace_back [$iterm getNet]] start parity
+          if {$start ne "NULL" && ![reset_outputs::is_port $start] && [$start getInst] in $roots} {
+            if {$iterm ni $kept && $iterm ni $gate_pins && [lsearch -index 0 $entries $iterm] < 0} {
+              lappend entries [list $iterm [$start getNet] [expr {$parity % 2}]]
+            }
+          } elseif {[llength $seen] < 256} {
+            lappend nets [$iterm getNet]
+          }
+        }
+      }
+    }
+    if {!$registers || ![llength $entries]} {
+      error "reset outputs: $registers registers match $pattern, [llength $entries] of their cone's pins take the reset"
+    }
+    set index 0
+    foreach entry $entries {
+      lassign $entry iterm root parity
+      lassign [reset_outputs::feed $iterm $root $parity ${synchronizer}_survivor$index] feeder passed
+      lappend bypassed {*}$passed
+      lappend kept [$feeder findITerm A]
+      lappend feeders $feeder
+      lappend changed $feeder
+      incr index
+    }
+    puts "reset outputs: $registers survivor registers, [llength $entries] reset pins in their cones fed beside the root"
   }
 
   # Everything else that the last stage and the scan gates drove hangs on a buffer beside them.

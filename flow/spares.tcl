@@ -6,10 +6,12 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # One group of spares: the mix and its reason are derived in the plan (Spare cells). The AO22 with
-# a spare inverter on its select serves as the kit's missing 2:1 multiplexer.
+# a spare inverter on its select serves as the kit's missing 2:1 multiplexer, and the delay cell
+# mends a hold miss that a metal-only change makes, or serves as a slow buffer.
 set group_cells {
   inv_0 INVx2 inv_1 INVx2 inv_2 INVx4
-  buf_0 BUFx2 buf_1 BUFx2 buf_2 BUFx4
+  buf_0 BUFx2 buf_1 BUFx4
+  delay_0 HB1xp67
   nand_0 NAND2x1 nand_1 NAND2x1 nor_0 NOR2x1 nor_1 NOR2x1
   aoi_0 AOI22x1 mux_0 AO22x1
   flop_0 DFFHQNx1

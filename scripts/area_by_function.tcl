@@ -11,7 +11,7 @@
 #   hold buffers   hold*
 #   timing repair  rebuffer*, split*, clone*, gain*, remap* (cones rebuilt by repair), ...
 #   design repair  load_slew*, max_cap*, max_length*, fanout*, wire*
-#   reset paths    the buffers and inverters of flow/reset_outputs.tcl (*_reset_buffer, *_inside_buffer,
+#   reset paths    the buffers and inverters of flow/reset_outputs.tcl (*_reset_buffer, *_inside_buffer, *_survivorN_buffer,
 #                  *_rest_buffer and the like)
 #   port buffers   input*, output*
 #   registers      flip-flops: the area of the plain flop of the same drive, and as "scan" the rest
@@ -161,7 +161,7 @@ foreach inst [$block getInsts] {
     add timing_repair 1 $a
   } elseif {[regexp {^(load_slew|max_cap|max_length|fanout|wire)\d} $name]} {
     add design_repair 1 $a
-  } elseif {[regexp {_(inside|reset|rest|stage)_(buffer|inverter)$} $name]} {
+  } elseif {[regexp {_(inside|reset|rest|stage|survivor[0-9]+)_(buffer|inverter)$} $name]} {
     add reset_paths 1 $a
   } elseif {[regexp {^(input|output)\d} $name]} {
     add port_buffers 1 $a

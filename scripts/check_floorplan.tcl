@@ -630,7 +630,7 @@ set spare_gates [lmap inst $spares {expr {[string match *_tie [$inst getName]] ?
 set no_spares [expr {[llength $spare_gates] ? {} : [list "no spare cell in the block"]}]
 
 # names
-set spare_pattern {^spare_(core|ft|st)_([0-9][0-9])_(tie|(inv|buf|nand|nor|aoi|mux|flop)_[0-9]+)$}
+set spare_pattern {^spare_(core|ft|st)_([0-9][0-9])_(tie|(inv|buf|nand|nor|aoi|mux|delay|flop)_[0-9]+)$}
 set problems $no_spares
 set groups [dict create]
 foreach inst $spares {

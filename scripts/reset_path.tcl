@@ -1,4 +1,5 @@
-# Reset assertion paths to the six gated outputs, clear arcs traced, at SS with extracted parasitics
+# Reset assertion paths to the six gated outputs, clear arcs traced, with extracted parasitics: the
+# bounds at SS, and at each corner the tier ports' counting registers against their pins
 set extract [expr {[info exists ::env(EXTRACT_SPEF)] && $::env(EXTRACT_SPEF) ne ""}]
 foreach name [expr {$extract ? {DEF_FILE} : {DEF_FILE SPEF_FILE}}] {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
@@ -14,7 +15,10 @@ foreach vt {R L SL} {
 }
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeram7_128x64.lef
-set ::env(CORNER) SS
+if {![info exists ::env(CORNER)]} {
+  set ::env(CORNER) SS
+}
+set corner $::env(CORNER)
 source flow/views_libs.tcl
 read_def $::env(DEF_FILE)
 
@@ -34,6 +38,21 @@ if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
   read_sdc $::env(EXTRA_SDC)
 }
 set_propagated_clock [all_clocks]
+
+# The registers of a tier port that see its reset as it falls count a handshake at an edge only if
+# the reset reaches them later than that edge, counted from the edge at the clock pin: the latest
+# arrival at D, plus setup, less the earliest clock arrival at the register. The pins show the valid
+# falling no earlier than the earliest fall at the port's driver, from any source. The first must be
+# the shorter, so that a command or beat that the pins show not taken is never counted.
+set counters {
+  ft_rst_n ft_cmd_valid u_ft_port.take_gray*
+  ft_rst_n ft_wr_valid u_ft_port.written_gray*
+  st_rst_n st_cmd_valid u_st_port.take_gray*
+  st_rst_n st_wr_valid u_st_port.written_gray*
+}
+
+# The setup time is read back from the bound of constraints/resets.sdc on these paths.
+set bound 1000.0
 
 # The sign-off timer leaves the flops' clear arcs out, so there the bound from a reset pin ends at
 # the synchronizer. Here they are traced.
@@ -101,8 +120,72 @@ foreach {pin port} $outputs {
 }
 
 set total [expr {[llength $outputs] / 2}]
-if {$failed} {
-  puts "reset path: $failed of $total outputs failed"
+
+set counted_failed 0
+# The paths are read first: asking for a pin's earliest arrival before them stops the timer.
+set windows {}
+foreach {pin port pattern} $counters {
+  set registers [get_cells $pattern]
+  if {![llength $registers]} {
+    puts "FAIL $port: no register $pattern"
+    incr counted_failed
+    continue
+  }
+  set worst ""
+  foreach register $registers {
+    set name [get_full_name $register]
+    set path [lindex [find_timing_paths -from [get_ports $pin] -to [get_pins $name/D] -path_delay max] 0]
+    if {$path eq ""} {
+      puts "FAIL $port: no path from $pin to $name/D at $corner"
+      incr counted_failed
+      continue
+    }
+    set arrival [get_property [lindex [get_property $path points] end] arrival]
+    set setup [expr {$bound - $arrival - [get_property $path slack]}]
+    if {$setup < 0 || $setup > 100} {
+      puts [format "FAIL %s: setup of %.1f ps read at %s, not under the %.0f ps bound of the reset pins" $port $setup $name $bound]
+      incr counted_failed
+      continue
+    }
+    lappend worst [list $name $arrival $setup]
+  }
+  dict set windows $port $worst
+}
+# constraints/resets.sdc cuts hold from the reset pins, which also drops their earliest arrivals.
+foreach pin {ft_rst_n st_rst_n} {
+  unset_path_exceptions -hold -from [get_ports $pin]
+}
+foreach {pin port pattern} $counters {
+  if {![dict exists $windows $port] || ![llength [dict get $windows $port]]} continue
+  set driver [get_pins -of_objects [get_nets $port] -filter "direction == output"]
+  set shown [expr {[llength $driver] == 1 ? [get_property $driver arrival_min_fall] : ""}]
+  if {$shown eq ""} {
+    puts "FAIL $port: no earliest fall at its driver at $corner"
+    incr counted_failed
+    continue
+  }
+  set worst ""
+  foreach entry [dict get $windows $port] {
+    lassign $entry name arrival setup
+    set clock [get_property [get_pins $name/CLK] arrival_min_rise]
+    set window [expr {$arrival + $setup - $clock}]
+    if {$worst eq "" || $window > [lindex $worst 0]} {
+      set worst [list $window $name $arrival $setup $clock]
+    }
+  }
+  lassign $worst window name arrival setup clock
+  set margin [expr {$shown - $window}]
+  set verdict [expr {$margin >= 0 ? "PASS" : "FAIL"}]
+  puts [format "%s %s counted by %s: window %.1f ps (reset at D %.1f + setup %.1f - clock %.1f), pins show it fall from %.1f ps, margin %.1f ps at %s" \
+    $verdict $port $name $window $arrival $setup $clock $shown $margin $corner]
+  if {$margin < 0} {
+    incr counted_failed
+  }
+}
+
+set counted [expr {[llength $counters] / 3}]
+if {$failed || $counted_failed} {
+  puts "reset path: $failed of $total outputs and $counted_failed of $counted counting registers failed at $corner"
   exit 1
 }
-puts "reset path: $total of $total outputs within the bound"
+puts "reset path: $total of $total outputs within the bound, $counted of $counted counting registers ahead of their pins at $corner"

@@ -1,11 +1,11 @@
 include = "signoff/pme_top.limits.toml"
 design = "design.json"
 
-# The layout's build folder and release 1.2's rebuilt tree; make passes its own (-D build=...,
-# -D release_1_2=...)
+# The layout's build folder and release 1.3's rebuilt tree; make passes its own (-D build=...,
+# -D release_1_3=...)
 [vars]
 build = "build/pme_top"
-release_1_2 = "build/release_1_2"
+release_1_3 = "build/release_1_3"
 
 # modes for sign-off; the layout flow uses constraints/flow.sdc
 [[mode]]
@@ -37,10 +37,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
 
-# Release 1.3 is a new layout of release 1.2's design at the same outline and pin map, so only the
-# outline and the pins are held to release 1.2's routed layout (make release-1.2 rebuilds it).
+# Release 1.4 changes the tier ports' logic, so its layout is new on every layer. Only the outline
+# and the pins are held to release 1.3's routed layout (make release-1.3 rebuilds it).
 [frozen]
-start = "$release_1_2/build/pme_top/eco/results/asap7/pme_top/base/6_final.def"
+start = "$release_1_3/build/pme_top/results/asap7/pme_top/base/6_final.def"
 keep = ["pins", "pin_order", "outline"]
 
 # Supply bumps of the expander top over the block. Over the standard cells they stand in two rows
