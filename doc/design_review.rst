@@ -293,8 +293,8 @@ Release 1.3 lays out release 1.2's design again to win back hold, area and drop 
    * - 37
      - A tier reset in the middle of a command. The gated ``cmd_valid`` is also the tier port's own handshake, so the fall of ``ft_rst_n`` reaches the registers that survive a tier reset through it, at very different times: 275 to 482 ps at SS to ``u_ft_fifo.read_binary``, 281 to 525 ps to ``read_gray`` and 251 to 530 ps to ``u_ft_port.cmd_full``. If the next fast edge comes in that spread while a command is offered and ``ft_cmd_ready`` is 1, ``cmd_full`` can keep the command as withdrawn while the read pointer already pops the next one, which is then lost, or the pointer bits can disagree. The RTL has worked this way since release 1.0, and a zero-delay simulation can't show it.
      - high
-     - Open. Closing it changes the tier port's function (its keep and pop logic would take a reset that asserts in step with the tier clock), which this release does not do. Listed in the integration notes and the README.
-     - none yet: a gate-level simulation with delays that sweeps the reset's fall across a tier period would show it
+     - Closed in release 1.4 (plan, Reset-domain crossings): the port takes its own reset at its own edge, two command slots with a Gray take pointer that is the only register to see the handshake as the reset falls, and the FIFOs' tier side and core's abort logic take each other's reset through a second pair of stages.
+     - ``tb/tier_reset.sh`` (``test=tier_reset_edges`` with the step check; fault ``tests/faults/tier_port_release_1_3.patch``); ``make reset-sweep`` with the layout's delays, which fails on release 1.3's layout (``make reset-sweep-case``); ``make reset-crossings``
    * - 38
      - The interface document gave no window for the tier valid outputs after their reset pin falls. On trial H's layout ``ft_cmd_valid`` stayed 1 for 306 to 313 ps after ``ft_rst_n``, and a command taken in that window is dropped by the block.
      - medium
@@ -308,8 +308,8 @@ Release 1.3 lays out release 1.2's design again to win back hold, area and drop 
    * - 40
      - The 54 spare groups hold no delay cell, while the flow's own hold repair now uses the kit's HB cells. A register added by a later metal-only change behind a port would need about 74 ps at FF, more than a group's buffers give.
      - medium
-     - Open. Delay cells in the spare groups change the spares' plan and check, which this release keeps.
-     - none
+     - Closed in release 1.4: each group holds an HB1xp67 in place of its second x2 buffer (plan, Spare cells).
+     - ``make check-floorplan`` (spare names, ties, outputs, scan and area)
    * - 41
      - The plan estimated about 500 hold buffers on scan links after the reorder. On trial H's layout 831 of 10,515 links within one leaf carry hold cells, about 1,340 cells on scan links in all. The reorder leaves one leaf change in a cluster split between two leaves and 26 more where a run's fixed end sits on a leaf visited before. No scan link was found below 12.9 ps at FF.
      - low
@@ -322,3 +322,93 @@ Release 1.3 lays out release 1.2's design again to win back hold, area and drop 
      - sign-off ``ir``, goal ``ir_drop_pct``
 
 Shift hold at FF with the spread across the three trees showed no fault: every chain stays within one tree, the timed arrivals spread 161 to 225 ps across the trees, and the worst shift hold the review could time was 16.2 ps.
+
+Release 1.4 review
+==================
+
+Release 1.4 makes each tier port take its own reset at its own clock edge, with two command slots whose take pointer is the only command register that sees the reset as it falls (plan, Reset-domain crossings, and the interface document's Resets). The review read the requirements, the interface document's Clocks and resets and Resets with the new table, the plan's Clocks and resets and Reset-domain crossings, the RTL change since release 1.3 (``rtl/tier_port.sv``, ``rtl/pme_top.sv``, ``rtl/cmd_fifo.sv``) together with the current ``cmd_fifo``, ``swap_sched``, ``reset_sync``, ``reset_delay``, ``sync_2ff`` and ``stage_buf``, ``constraints/reset_crossings.tsv``, the reset exceptions of the flow's SDC, ``scripts/reset_path.tcl``, the integration notes on resets and port budgets, and the testbench notes. It built the bench of the work tree with the committed RTL (commit 550711c) in Verilator on two threads, and ran the twelve sign-off runs, ``test=tier_reset_edges`` with seeds 1 to 6 and the step check, and the reset lag bench at lags of 0 to 6 tier cycles. It added bench tests of its own in a scratch copy: a controller stalled with an engine command in a port's second slot across a core reset or the other tier's reset, a fast-tier reset in each state of an abort, both tier resets together, core and fast-tier resets together, and the tier edges at which new commands appear after a core reset. The same runs were repeated on a scratch copy of the RTL with the changes of rows 43 and 44, and the reset lag bench on release 1.3's RTL. It ran the four-state check of ``tests/xprop`` on the committed RTL. It did not run synthesis, ``make reset-crossings``, ``make reset-path``, sign-off or any simulation with delays, and no release 1.4 layout exists yet, so every timing statement below rests on the RTL and on release 1.3's figures. The rows' fixes were then made in the RTL, the interface document and the flow's SDC as each row says, and the twelve sign-off runs, ``tb/tier_reset.sh`` and ``tb/reset_lag.sh`` pass on the fixed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 43
+     - A core reset while a tier port holds an engine write in its second command slot. The write was granted while the offered command waited for ``cmd_ready``, so ``launched`` already counts it. When ``core_running`` falls, ``drop_second`` empties the slot and leaves ``launched`` as it is. The write is never taken, so ``accepted`` and ``done_lines`` stay one line short. After the core reset the abort takes the port to DRAIN, whose ``drain_done`` waits for ``launched[6:0] == done_lines[6:0]``, and only CLEAR or the port's own reset clears ``launched``. The port stays in DRAIN, core stays in ABORT_REQUEST, and no descriptor starts again until that tier is reset. Host commands keep flowing. In the review's run the fast port held ``launched`` 1 and ``done_lines`` 0 from the core reset at 92.9 ns to the end of the run at 51 us, and the next descriptor got no update (five seeds, all hung). The reset lag bench hangs the same way: ``reset_core`` at lags 1 to 6 (fast port, ``launched`` 4, ``done_lines`` 3) and ``reset_lag +seed=2`` at lags 0 and 1 (slow port, 76 and 75), the first of them with no lag added.
+     - high
+     - Fixed: ``drain_done`` waits for ``accepted == done_lines[6:0]``, so that every write that the controller took is finished, in place of ``launched``. ``engine_pending`` already covers a write still in a slot.
+     - reset lag bench (``tb/reset_lag.sh``, ``test=reset_core``), which hung before the fix. No sign-off run holds ``cmd_ready`` low with an engine write in the second slot across a core reset.
+   * - 44
+     - A tier reset while the other tier's port holds an engine command of a live swap in its second slot. That port is not in reset, so nothing drops the slot, and once its controller takes the offered command the second one is offered too, during the drain or after it. In release 1.3 the same command still stood at the FIFO head, where the drain dropped it. In the review's run the slow pin fell at 82.3 ns, the ABORTED update was taken at 87.5 ns, and the fast port offered the engine read of line 2 of the aborted swap's fast page at 160.9 ns, 63 fast cycles after the pin, once its controller raised ``cmd_ready``. The bench failed with ``engine read of 153f63675d82 with no pending descriptor``, because it lets an aborted swap's command leave for ten tier cycles only (five seeds, all failed). The interface document says that such commands are dropped. The order of data holds, since later host commands to the page follow the command through the same port, but an ABORTED update no longer means that the swap has stopped issuing commands.
+     - medium
+     - Fixed: an engine command in the second slot is dropped while the port is in DRAIN (a third term of ``drop_second``), together with row 43's change.
+     - the review's own test in a scratch copy (five seeds). No project run stalls the running controller across the other tier's reset.
+   * - 45
+     - The core reset order of row 15. The tier sides now see the core reset through a second pair of stages, two tier edges later, so the margin that the reset lag bench measures is smaller. On the same bench, release 1.3's RTL passed the three runs at lags of 0, 3, 4 and 5 tier cycles and failed ``reset_lag`` at 6 (old host commands offered). Release 1.4 with row 43's change passes them at lags 0 to 4 and fails all three from 5. Release 1.4 as committed fails ``reset_core`` at the bench's default lag of 3 through row 43's hang, so row 15's fault, whose command is this bench, is caught without showing the order. The testbench notes still give release 1.3's figures.
+     - medium
+     - Row 43's change is in, and the reset lag bench passes again at its default lag. The margin is four tier cycles (5.0 ns fast, 6.0 ns slow) in the review's lag sweep, far above the 1.0 ns bound of the reset paths. The testbench notes give it.
+     - reset lag bench (``test=reset_lag``, ``test=reset_core``), fault of row 15
+   * - 46
+     - The interface document says that during the core reset no tier port offers a new command from the third tier edge after ``core_rst_n`` falls. ``core_running`` now comes from ``u_core_reset_fast_step`` or ``u_core_reset_slow_step``, so a port still loads a slot at the second edge and the command shows at the third. In 40 core resets spread over a core cycle, with both FIFOs full of host commands and ideal controllers, every round offered new commands at tier edges 1, 2 and 3 on both tiers and none at edge 4, the latest 2.99 tier periods after the pin. On the layout the pin's path to the step's first stage, or that stage resolving late, can add one edge. The bound of four tier periods holds in both cases.
+     - low
+     - The interface document now says that no new command is offered at the fourth tier edge or later, with the four-period bound.
+     - ``test=reset_core`` checks the four-period bound only
+   * - 47
+     - The count window against the pins. ``make reset-path`` counts the window from the edge at the tier clock pin (reset at D plus setup less the register's clock arrival), and the interface document defines the handshake at that edge. The hand-off budgets count from the mean clock arrival at the registers (207 ps for ``ft_clk`` and 185 ps for ``st_clk`` at SS on run 17), and with an output minimum delay of 0 a controller that meets them can sample ``ft_cmd_valid`` up to that long after the edge at the clock pin. If the valid falls at the pin in that time, such a controller sees 0 at an edge at which ``take_gray`` counts the command, and the command is lost. The flow bounds the way from the synchronizer to ``take_gray`` at 200 ps, longer than release 1.3's whole path from the pin to the port (174 to 179 ps), so the margin comes mostly from crediting the register's own clock insertion. No release 1.4 layout has been checked.
+     - low
+     - Open. The interface document now names the edge at the block's clock pin and says that a controller sampling later, as the budgets allow, can lose the command offered at that edge. Judging the window in the budgets' frame would need about 120 ps more on the reset path to each tier valid, against bounds of 400 and 300 ps, which this release does not add.
+     - ``make reset-path`` (not yet run on a release 1.4 layout)
+   * - 48
+     - The interface document says that the take pointer and the written count are the only registers in the port that see the reset as it falls, and that every other register takes it at an edge of the port's own clock. ``outgoing_valid`` takes ``rst_n`` in its next value, ``constraints/reset_crossings.tsv`` lists eleven more per port as unread survivors that see it through the gated handshakes (``accepted``, ``owed``, ``beat_full``, ``done_lines`` and others), and the staging buffers' read sides take the tier's synchronizer output directly. None of them changes an outcome, since each is unread or cleared before it is used, but the specification that verification works from states an internal property that the RTL does not have.
+     - low
+     - The interface document now says that these two are the only registers that keep their value through the reset and see it as it falls. The plan and ``constraints/reset_crossings.tsv`` give the others' classes.
+     - ``make reset-crossings`` (class list)
+   * - 49
+     - The flow's SDC cuts hold from ``scan_clk`` through the outputs of ``u_*_reset_*.stage2*``, because scan mode holds a synchronizer's output at 1. The pattern also matches the new ``u_core_reset_fast_step``, ``u_core_reset_slow_step``, ``u_fast_reset_core_step`` and ``u_slow_reset_core_step``, which are ``sync_2ff`` stages with no scan-mode term. In scan capture their outputs reach the FIFOs' tier sides, the tier ports and core's abort logic, and the flow no longer repairs hold on those paths. Sign-off times only the functional and shift modes, where those paths are not captured.
+     - low
+     - Fixed: the exception names the nine ``reset_sync`` instances.
+     - none
+   * - 50
+     - A tier reset pin falling just before, at and just after a tier edge, with a command offered and ``cmd_ready`` at 1. Of the command registers only ``take_gray`` takes ``rst_n`` as it falls. Its two candidate next values, ``take_live`` and ``take_reset``, differ only in the one Gray bit that the handshake flips, since ``drop_offered`` needs ``running`` low two edges later. Loads, pops, the fill pointer and the FIFO's read pointer depend on registers alone (``running``, ``core_running`` and the two pointers), so a fall anywhere in the cycle decides only whether that one command was taken, and the FIFO's pointers and the slots agree at every later edge. Host commands left in the slots are offered first after the release, ahead of the FIFO. ``take_gray`` does act as a synchronizer's first stage, whose output reaches the FIFO's pointers and the fill pointer within the same tier cycle, so a bit that goes metastable at the edge has that path's slack to settle, some ten gates against 1.25 ns.
+     - none
+     - Holds. The plan's single class could quote the slack from ``take_gray`` to the FIFO's read pointer as its resolution time.
+     - ``test=tier_reset_edges`` seeds 1 and 2. The review also ran seeds 3 to 6 with 48 offsets a tier and the step check, all passed.
+   * - 51
+     - A write command taken and its second beat still owed when the tier reset falls. On the reset tier ``wr_valid`` is ``wr_valid_held && running && rst_n``, so no beat is offered from the pin on, the controller loses the write with its reset, and ``running`` clears the beat register two edges later, so no later beat of that write appears. ``written_gray`` takes ``rst_n`` as the last select of its next value and flips at most one bit. On the other tier the port finishes both beats before it leaves DRAIN (row 13).
+     - none
+     - Holds.
+     - ``test=tier_reset_edges`` (a beat owed on the reset tier in even rounds and on the other tier in odd ones), ``test=reset_ft``, ``test=reset_st``
+   * - 52
+     - A tier reset during an abort. The review reset the fast tier while a slow-tier reset held an abort open, with the fast port in DRAIN, in DRAIN with the drain done, in CLEAR, SETTLE and ACK with core in ABORT_REQUEST, and in ACK and in RUN with core in ABORT_RELEASE, each at three points of the fast cycle and with the slow reset held 20 or 3 slow cycles (42 runs). Every run reported the swap ABORTED, lost no request and passed the checked swap that followed. The port's clocked reset returns it to WAIT with ``abort_ack`` low from the second edge. Core leaves ABORT_REQUEST only with both stepped tier resets high, and in ABORT_RELEASE it raises ``abort_pending``, so the reset port learns the new epoch from a later abort.
+     - none
+     - Holds.
+     - none
+   * - 53
+     - Both tier resets together, in mid-traffic, with the pins falling from 1.1 ns apart in either order to together and released together or ten cycles apart in either order (30 runs). Every run reported the swap ABORTED, with no request lost or sent twice and no wrong data. Each port drops its engine commands, keeps its host commands, and holds its buffers through ``other_running`` until its own abort is acknowledged. The bench's model counts a page as pending once for each tier reset and clears it once, so after two resets the checked swap that followed had only 64 of its 128 reads checked in 11 runs. That is a limit of the bench, not a fault of the design.
+     - none
+     - Holds.
+     - none. ``test=entries`` resets the two tiers one at a time.
+   * - 54
+     - A core reset together with a fast-tier reset, the core reset reaching the tier side through two synchronizers, with the core pin from 2.0 ns before to 2.6 ns after the fast pin and the two released together, core first or fast first (36 runs, all passed). ``drop_all`` needs both clocked copies low, so until both are seen the tier reset alone keeps host commands and drops engine commands, and the core reset alone drops the second slot (row 43 for an engine write there). The FIFO's tier side and the port take the core reset from the same ``*_step`` register, so both act at one tier edge, and the write pointers clear six core cycles after the pin, after the tier side is in reset (row 45 gives the margin).
+     - none
+     - Holds.
+     - none. The reset lag bench delays a core reset alone.
+   * - 55
+     - A tier reset pulse shorter than a tier period. A pulse that falls and rises between two edges keeps ``rst_n`` low until the edge at which ``running`` falls, so the port sees ``rst_n`` low for one or two edges and then ``running`` low for two. ``cmd_valid``, ``wr_valid`` and the written count's next value all include ``running``, so the held valid of a write taken before the pulse is not offered again (commit 550711c), and ``drop_offered`` clears two engine slots in those two edges. ``outgoing_rst_n`` falls only when ``running`` stays low for more than six edges, so after a pulse the staging buffer's write side and the written count are cleared by the abort's CLEAR, which core starts because its stepped view sees at least two core cycles of reset. A core reset pulse still corrupts the command FIFOs as row 36 says.
+     - none
+     - Holds for both tiers.
+     - ``test=tier_reset_edges`` (pulses of 0.3 to 0.8 of a period in every fourth round)
+   * - 56
+     - Scan shift with the resets held. In scan mode every ``reset_sync`` output is 1, and the new stages shift like any other register. When ``scan_mode`` falls with the pins still low, ``running`` and the ``*_step`` stages hold shifted values for two edges, but the tier valids are gated by ``rst_n``, which is then 0, and ``host_req_ready`` and ``remap_valid`` by ``core_reset_n``. ``drop_all`` empties the slots once both clocked copies fall, and the FIFOs' tier sides clear, so the 16 cycles of all three resets that the integration notes ask for after scan leave every register of the change cleared. The four-state check passed on the committed RTL.
+     - none
+     - Holds. Row 49 concerns the capture paths of the new stages.
+     - ``test=scan`` (capture), ``make scan-shift`` (shift, not run here), four-state check of ``tests/xprop``
+   * - 57
+     - The release of a tier reset. ``rst_n`` rises at the second tier edge after the pin and ``running`` two edges later, so the port acts from about the fifth edge, as the interface document says. In between, ``running`` holds ``cmd_valid`` and ``wr_valid`` at 0, the take pointer moves only to drop an engine command, and ``incoming_clear``, whose reset value is 1, holds the staging buffer's read side, which leaves its own reset at the second edge. The port returns in WAIT, drops engine commands at the FIFO head until an abort gives it the epoch, and offers host commands kept in its slots before those in the FIFO. Core sees the release four or five core edges after the pin.
+     - none
+     - Holds.
+     - ``test=reset_ft``, ``test=reset_st`` (an access in the first cycle after the reset)

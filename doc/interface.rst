@@ -30,7 +30,7 @@ Clocks and resets
 
 The three functional clocks are asynchronous to each other. Every clock must run while its reset is asserted, for at least 16 of its cycles.
 
-Each reset (``core_rst_n``, ``ft_rst_n``, ``st_rst_n``) is active low. It is asserted asynchronously at the pin and released synchronously inside the block, so a domain acts again from about the third rising edge of its clock after the pin rises. A reset of one domain is also seen by the other two domains, two or three of their cycles later. The outcome of each reset is given under `Resets`_.
+Each reset (``core_rst_n``, ``ft_rst_n``, ``st_rst_n``) is active low. It is asserted asynchronously at the pin and released synchronously inside the block. Core acts again from about the third rising edge of its clock after the pin rises, and a tier port from about the fifth, because the port takes its own reset through a second pair of stages. A reset of one domain is also seen by the other two domains, two or three of their cycles after its pin falls and four or five after it rises. The outcome of each reset is given under `Resets`_.
 
 Ports
 =====
@@ -335,4 +335,34 @@ Each reset asserted alone, in the middle of traffic, has the outcome below. Ever
    * - ``core_rst_n``
      - The descriptor queue, the live swaps, the held requests, the remap update waiting and every command not yet taken by a controller are dropped. No report is given for them, and the pages of live swaps are undefined. Each tier port completes a command it has offered and both beats of every engine write whose command was taken, and then issues nothing until core is out of reset. ``host_req_ready`` and ``remap_valid`` are 0 during the reset. They fall with the pin, not with a clock edge, and are 0 at every core edge that comes 1.0 ns or more after the pin falls.
 
-During its own reset a tier port offers no command and no write data, and ignores ``*_rd_*``. Its ``*_cmd_valid`` and ``*_wr_valid`` fall with its reset pin, not with a clock edge, and are 0 at every tier edge that comes 400 ps (fast tier) or 300 ps (slow tier) or more after the pin falls. During the core reset neither tier port offers a new command. The first cycle after a reset ends in which the domain can act, the block behaves as after the first reset: a request offered then is taken once ``host_req_ready`` is 1, and is routed with no entry live; a command offered by a tier port then comes from a host request taken after the reset or kept through it.
+During its own reset a tier port offers no command and no write data, and ignores ``*_rd_*``. Its ``*_cmd_valid`` and ``*_wr_valid`` fall with its reset pin, not with a clock edge, and are 0 at every tier edge that comes 400 ps (fast tier) or 300 ps (slow tier) or more after the pin falls. During the core reset neither tier port offers a new command at the fourth tier edge after ``core_rst_n`` falls or later, and none at a tier edge that comes four tier periods or more after the pin falls.
+
+The first tier edge after a tier's reset pin falls can still show a command or a write beat offered, because the valid outputs take up to 400 ps (300 ps) to fall. Both sides count a command or a beat as handed over at an edge at which its valid and its ready are both 1 at the pins. The block makes that count in one register for commands (the take pointer of the port's two command slots) and one for beats (the written-line count that core reads). Of the port's registers that keep their value through the reset, these two are the only ones that see it as it falls. The port's other registers are cleared at a clock edge of its own, two edges after the pin, and the command FIFO's pointers and the slots change only at such edges, so a reset that falls anywhere in a tier cycle leaves them in agreement.
+
+The edge is the one at the block's tier clock pin. Each counting register stops counting earlier, measured from that edge, than the pins stop showing the valid (the count window is shorter than the output's earliest fall, which ``make reset-path`` checks on the routed layout at SS and FF). So, for a command offered at that first edge with ``*_cmd_ready`` at 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin falls before the edge
+     - Pins show
+     - Controller
+     - Block
+   * - less than the count window
+     - valid
+     - takes the command
+     - counts it as taken
+   * - from the count window to the output's earliest fall
+     - valid
+     - takes the command
+     - does not count it
+   * - from the output's earliest fall to the bound (400 ps or 300 ps)
+     - valid or not
+     - may take it
+     - does not count it
+   * - the bound or more
+     - not valid
+     - takes nothing
+     - does not count it
+
+A command that the block does not count is kept if it is a host command and offered again after the reset, in order, before any command behind it, and dropped if it is an engine command. The controller has been reset from its pin, so a command that it took at that edge and that the block offers again reaches it once after its reset ends. A command that both sides counted belongs to the controller, like any command taken before the pin fell, and is lost with the controller's other commands when its reset takes effect. The block never counts as taken a command that the pins did not show at the edge at its clock pin. A controller that samples the pins later than that edge, as the port budgets allow (by up to the mean clock arrival at the block's registers, about 200 ps at SS), can see the valid already fallen at an edge at which the block counts the command, if the pin falls close to that edge. Such a command is lost, and a controller that must not lose it has to sample at the edge at the block's clock pin. A write beat follows the same rule, and because the reset tier's engine writes belong to swaps that the reset aborts, the block offers no later beat of them. The first cycle after a reset ends in which the domain can act, the block behaves as after the first reset: a request offered then is taken once ``host_req_ready`` is 1, and is routed with no entry live; a command offered by a tier port then comes from a host request taken after the reset or kept through it.

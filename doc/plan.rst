@@ -140,7 +140,7 @@ A reset of any domain aborts every live swap. Core raises an abort request to bo
 
 The aborted entries stay matchable until their report is taken, with their in-transit bits cleared, so held requests and new requests go to the new location for committed lines and to the old one for all others.
 
-The command FIFOs keep their core side and their host commands through a tier reset. The FIFO read pointer is reset only by the core reset, synchronized into the tier domain. A tier reset is taken to reset the tier's controller too.
+The command FIFOs keep their core side and their host commands through a tier reset. The FIFO read pointer is reset only by the core reset, synchronized into the tier domain and taken through a second pair of stages there (Reset-domain crossings below). A tier reset is taken to reset the tier's controller too.
 
 Core reset at the outputs
 -------------------------
@@ -162,6 +162,95 @@ Scan
 Scan uses sixteen chains of at most 1,000 flops, stitched by location after the first global placement. Each chain stays inside one clock domain where the counts allow, with a lockup latch wherever a chain changes domain. The kit's scan flops have only an inverted output, so the chains invert. Falling-edge flops stand at the head of their chains, and no chain ends on a synchronizer's first stage.
 
 Once the trees stand, each run of flops of one domain and edge is walked again leaf by leaf (``flow/scan_reorder.tcl``): the flops on one leaf net follow each other, and the walk goes to the nearest leaf not yet visited. A run keeps its members and its first and last flop, so the chain lengths, the domains and the nets into and out of each run stay as stitched, and only scan inputs change nets. The map ``scan_chains.tsv`` is rewritten, and the placement's map stays beside it as ``scan_chains_place.tsv`` for the floorplan check. Neighbours on one leaf see almost no skew, so their links need no hold buffer (Hold and area recovery).
+
+Reset-domain crossings
+======================
+
+Every reset is asserted at its pin and reaches the registers of each domain through that domain's ``reset_sync``, whose two stages are cleared asynchronously. All other registers take the reset synchronously, so the fall of a synchronizer's output reaches their D inputs through logic, at any point of a clock cycle, and each register sees it at its own time. A register that the reset clears does not care: it is cleared at the next edge or the one after, and stays cleared while the reset is asserted. A register that survives the reset (its next value does not become a constant while the reset is asserted) is a reset-domain crossing when the reset, or a register that the reset clears at an unpredictable edge, reaches its data, enable or clock-gate cone. If the reset falls close to one of that register's edges, some of its bits, or some of a group of such registers, take the reset's effect at that edge and the rest one edge later.
+
+We sort each crossing into one of four classes:
+
+- isolated: it can change only at its own clock edge while the reset asserts, because the reset reaches it through a register of its own domain or a delay stage masks it;
+- single: the reset's effect at one edge is a single event that flips one bit (one bit of a Gray pointer, one decision flop), so a late or early arrival means that the event happened or did not, and nothing disagrees;
+- unread: nothing reads the value before the release, for a stated reason;
+- fault: anything else.
+
+``make reset-crossings`` lists every surviving register of the synthesized netlist whose cone the output of a reset synchronizer or one of its stages reaches, by three-valued simulation of each register's next state with that reset asserted and everything else unknown, and checks each against ``constraints/reset_crossings.tsv``. An unlisted survivor, one listed as a fault, or a line of the list that matches nothing fails the check. It follows the reset through logic only, so the second kind above (a survivor that reads a register the reset clears) is argued below, not checked. The scan pins are left out, with ``scan_mode`` and ``scan_en`` at 0.
+
+Release 1.3
+-----------
+
+On release 1.3's netlist the check lists 9,834 surviving register bits. The arrival of each reset's fall at them was measured on release 1.3's routed layout (run 17) at SS with sign-off's parasitics and the synchronizers' clear arcs traced (``scripts/reset_arrivals.tcl``). The table gives the fast tier's and core's sources; the slow tier's mirror the fast tier's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset (synchronizer)
+     - Surviving registers
+     - Arrival at SS
+     - If the reset falls anywhere in a cycle
+   * - ``ft_rst_n`` (u_fast_reset_fast)
+     - ``u_ft_fifo.read_binary``, ``read_gray``
+     - 310 to 498 ps, 307 to 535 ps
+     - fault: ``pop`` is ``rst_n && ...``, so each pointer bit can take or miss the pop of that edge, and the binary and Gray copies can disagree (review row 37)
+   * - 
+     - ``u_ft_port.cmd_full``, ``cmd_host``, ``cmd_write``, ``cmd_addr``, ``cmd_tag``
+     - 251 to 570 ps
+     - fault: the handshake is ``cmd_valid && cmd_ready`` with the gated ``cmd_valid``, so the register can keep a command as not taken while the pointer pops the next one, or load the next command's address and not its flags
+   * - 
+     - ``u_ft_port.outgoing_data``, ``u_stage_f2s.write_data_fall``
+     - (clock-gate enables)
+     - fault: the return's data gates take ``rst_n`` apart from ``outgoing_valid``, so a line can reach the staging buffer with part of its data
+   * - 
+     - ``u_ft_port.written_gray``
+     - 327 to 508 ps
+     - single: a completed line flips one Gray bit of the count that core reads
+   * - 
+     - ``u_stage_f2s.write_row``, ``write_pointer_gray``, ``write_enable_fall``
+     - 246 to 644 ps
+     - isolated: their reset is ``outgoing_rst_n``, the OR of the reset with a six-stage delay, which holds them until a fast edge six cycles later
+   * - 
+     - ``u_ft_port.wr_data``, ``incoming_rewind_row``
+     - 259 to 427 ps
+     - unread: offered only with ``wr_valid`` and read only with ``incoming_rewind``, both held low by the reset, and loaded again before their next use
+   * - ``core_rst_n`` in the fast tier (u_core_reset_fast)
+     - ``u_ft_port.cmd_full``, ``cmd_host``, ``cmd_write``
+     - 299 to 445 ps
+     - fault: while the port's own reset is asserted, the core reset decides whether a kept host command is dropped, in three registers at once
+   * - 
+     - ``u_ft_port.drain_armed``
+     - 393 to 489 ps
+     - single
+   * - ``ft_rst_n`` in core (u_fast_reset_core)
+     - 4,019 bits in 40 groups: the match table's in-transit and committed bits, ``u_swap_sched``'s abort state, the sequencers, ``u_host_pipe``'s pushes
+     - 217 to 844 ps
+     - fault: ``abort_needed`` is ``!fast_reset_n`` ORed into the abort logic, and through ``engine_run`` the fall reaches most of core's swap state, so part of core can start the abort at one edge and part at the next
+   * - ``core_rst_n`` in core (u_core_reset_core)
+     - the command FIFOs' write pointers and the read pointers' synchronizers
+     - 
+     - isolated: they take ``core_pointer_reset_n``, which the six-stage delay holds until a core edge
+
+Two more crossings pass through registers that the reset clears. The core reset clears a command FIFO's tier side (its read pointer and its synchronized copy of the write pointer) synchronously with the unsynchronized ``core_reset_n_fast``, so at the first fast edge some of those bits can clear and the rest not. ``head_valid`` can then be 1 for a cycle with nothing behind it, and the port, which is running, can load a stale word and offer it as a new command. And while the port's own reset is asserted, the same edge decides ``drain_armed`` and ``drain_count`` in two registers.
+
+The tier port contract
+----------------------
+
+A command or a write beat is handed over at a tier edge at which its valid and its ready are both 1 at the pins, so the two sides count the same handshake if they sample the same values. The valid outputs fall with the reset pin, within 400 ps (fast tier) and 300 ps (slow tier), and that bound is kept. So the edge after the pin falls is the one to settle: the controller may still see the valid there, and the block must count exactly the handshakes that its pins can show. The interface document's Resets section gives the outcome from both sides: the block counts a command in one register, and stops counting it earlier, as the edge counts, than the pins stop showing it, so it never counts a command that the pins showed as not taken. A command that the pins showed taken and the block did not count is offered again after the reset, and the controller, whose reset fell before that edge, has dropped it.
+
+Change
+------
+
+The smallest change that makes every survivor change only at its own clock edge while a reset asserts:
+
+- Inside each tier port, every register takes the port's reset through a second pair of stages (``u_running_sync``) and so clears at a port edge, two or three edges after the pin. Only the valid outputs keep the reset as it falls.
+- The command register becomes two slots with Gray fill and take pointers, as a two-entry FIFO. Loads and pops depend on registers alone, and the handshake moves only the take pointer, one bit per command taken. A reset near an edge can then only decide whether that one command was taken. The port's own reset keeps host commands and drops engine commands from the slots. A core reset drops the slot behind the one offered.
+- A return is kept by one flop (``outgoing_valid``), and its data registers load whether or not it is kept.
+- The written-line count takes the reset as the last select of its next value.
+- The command FIFOs' tier side and the tier ports take the core reset, and core's abort logic takes the tier resets, through a second pair of stages (``*_step``), so every register of the domain sees it at the same edge.
+
+The change adds 138 registers (two slots of 63 bits in each port, and twelve synchronizer stages) and their multiplexers, about 50 um2. A metal-only change with the spares could not carry it: a spare group holds one flip-flop, and the four groups nearest each port hold four. So release 1.4 is a new layout at release 1.3's outline and pin map, and the spare groups now hold a delay cell in place of one buffer (review row 40).
+
+The registers that see the reset as it falls must see it early enough. A port register counts a handshake at an edge if the reset reaches its D input after that edge, counted from the edge at the clock pin (the latest arrival plus setup, less the register's earliest clock arrival). The pins show the valid falling from the earliest fall at the port's driver. The layout feeds the reset pins of these registers' cones from buffers of their own beside the synchronizer (``flow/reset_outputs.tcl``), and the flow's SDC bounds the path from the synchronizer's last stage to their D inputs at 200 ps, which keeps hold repair off it. ``make reset-path`` checks the inequality at SS and FF.
 
 Floorplan
 =========
@@ -204,7 +293,7 @@ Spare cells
 
 A block is often asked for a small fix after hand-off, and a metal-only change keeps the base layers. The fixes such a change makes are nearly always a gate inserted into an existing path: an inverted or gated enable, a term added to a condition, a select between two values, a delayed or re-driven signal, or a register added to a path. So the spares are small gates of each kind plus a few flip-flops, close to every part of the logic.
 
-A group holds three inverters (two x2, one x4), three buffers (two x2, one x4), two NAND2, two NOR2, an AOI22, an AO22 and a DFFHQN, and a tie cell whose low output holds every spare input. The kit has no 2:1 multiplexer, so the AO22 with a spare inverter on its select serves as one. A group is 1.4 um2. One group is placed at the centre of each 17 x 17 um tile of the core that does not fall on a macro, and one in the middle of each channel between two macros, which gives 54 groups and 76 um2, about 1 % of the standard-cell area. Each group is named after the clock domain with the most registers around it (``spare_core_NN``, ``spare_ft_NN``, ``spare_st_NN``), so a spare flip-flop can take the nearest leaf of that domain's tree. Every spare's instance name starts with ``spare_``.
+A group holds three inverters (two x2, one x4), two buffers (x2 and x4), a delay cell (HB1xp67), two NAND2, two NOR2, an AOI22, an AO22 and a DFFHQN, and a tie cell whose low output holds every spare input. The kit has no 2:1 multiplexer, so the AO22 with a spare inverter on its select serves as one. The delay cell took the place of a second x2 buffer in release 1.4 (review row 40). A metal-only change can then mend a hold miss with the kit's delay cells, as the flow's own hold repair does, chaining the delay cell with the group's buffers, and the delay cell also serves as a slow buffer. A register added behind a port needs about 74 ps at FF, so such a change may take the cells of more than one group. A group is 1.4 um2. One group is placed at the centre of each 17 x 17 um tile of the core that does not fall on a macro, and one in the middle of each channel between two macros, which gives 54 groups and 75.6 um2, about 1 % of the standard-cell area. Each group is named after the clock domain with the most registers around it (``spare_core_NN``, ``spare_ft_NN``, ``spare_st_NN``), so a spare flip-flop can take the nearest leaf of that domain's tree. Every spare's instance name starts with ``spare_``.
 
 The spares are laid after global placement, so they stay out of the scan chains, which are stitched before. Gates and tie cells are held against repair and sizing. The flip-flops are not, because a held flip-flop stops the tree builder, and nothing in the flow removes a flip-flop. A spare flip-flop is rising-edge, without scan or reset. A falling-edge register takes a spare inverter on its clock, a reset takes a spare NAND or NOR ahead of its D input, and a register added by a metal-only change stays outside the scan chains. An ECO that uses a spare first takes its pins off the tie net, which is held with the gates.
 
