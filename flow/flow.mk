@@ -142,7 +142,7 @@ OWN_CHECKS = \
   reset-path '$(OWN_MAKE) reset-path' \
   reset-crossings '$(OWN_MAKE) reset-crossings' \
   route-overflow '$(OWN_MAKE) route-overflow' \
-  check-floorplan '$(OWN_MAKE) check-floorplan'
+  floorplan-targets '$(OWN_MAKE) floorplan-targets'
 
 own-checks:
 	bash scripts/own_checks.sh $(OWN_OUT) $(OWN_CHECKS)
@@ -222,6 +222,18 @@ CHECK_FLOORPLAN = openroad -no_init -threads $(FLOW_THREADS) -exit scripts/check
 
 check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb.def
 	DEF_FILE=$< SCAN_MAP=$(FLOW_RESULTS)/scan_chains_place.tsv $(CHECK_FLOORPLAN)
+
+# The same check, passing where each failing target is a listed miss in signoff/pending at the figure
+# that the check gives (scripts/listed_misses.py). make signoff and CI run this one.
+.PHONY: floorplan-targets floorplan-targets-cases
+FLOORPLAN_LOG = $(FLOW_BUILD)/check_floorplan.log
+
+floorplan-targets: $(FLOW_RESULTS)/3_3_place_gp.odb.def
+	@DEF_FILE=$< SCAN_MAP=$(FLOW_RESULTS)/scan_chains_place.tsv $(CHECK_FLOORPLAN) > $(FLOORPLAN_LOG) 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) ' $(FLOORPLAN_LOG); python3 scripts/listed_misses.py check-floorplan $(FLOORPLAN_LOG) $$status
+
+floorplan-targets-cases: floorplan-targets
+	bash tests/cases/listed_misses_bad.sh $(FLOORPLAN_LOG) signoff/pending $(FLOW_BUILD)/listed_misses_cases
 
 # Each case damages one target of the placed design (tests/cases/floorplan_bad_inputs.tcl) and must
 # make the check print FAIL for that target.

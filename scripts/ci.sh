@@ -42,19 +42,10 @@ step "no control output unknown after reset (four-state)" make --no-print-direct
 step "four-state check fails on a register without reset" make --no-print-directory xprop-case
 step "flow to global placement with its checks" make --no-print-directory flow-ci
 step "flow checks fail on bad inputs" make --no-print-directory flow-ci-cases
-# Start utilization is a listed miss (README, Open): release 1.4's netlist gives 54.31 % at
-# release 1.3's frozen outline. The step passes only when that is the one FAIL line, at that figure,
-# and at least 12 targets pass.
-floorplan_targets() {
-  make --no-print-directory check-floorplan > build/check_floorplan.log 2>&1
-  local status=$?
-  cat build/check_floorplan.log
-  local others
-  others=$(grep '^FAIL' build/check_floorplan.log | grep -vc '^FAIL utilization: start 54\.31 % ')
-  [ "$others" -eq 0 ] && [ "$(grep -c '^PASS' build/check_floorplan.log)" -ge 12 ] \
-    && { [ $status -eq 0 ] || grep -q '^FAIL utilization: start 54\.31 % ' build/check_floorplan.log; }
-}
-step "floorplan and scan targets (start utilization a listed miss)" floorplan_targets
+# A failing target passes only as a listed miss in signoff/pending, at the figure that the check gives
+# (start utilization at release 1.3's frozen outline).
+step "floorplan and scan targets, failing ones only as listed misses" make --no-print-directory floorplan-targets
+step "listed misses fail on bad inputs" make --no-print-directory floorplan-targets-cases
 step "floorplan and scan checks fail on bad inputs" make --no-print-directory check-floorplan-cases
 step "equivalence of the placed netlist with the RTL" make --no-print-directory equiv
 step "equivalence fails on a changed gate" make --no-print-directory equiv-cases
