@@ -23,6 +23,26 @@ if ! CORNER=$corner DEF_FILE=$def SPEF_FILE=$spef SDF_FILE=$out/$corner.sdf \
 fi
 grep '^write_sdf:' "$out/sdf_$corner.log"
 
+# Mean clock arrival at the registers, from which the port budgets count: the bench moves each
+# domain's inputs by it (tb/pme_tb.sv)
+mkdir -p "$out/lags/logs"
+if ! CORNER=$corner MODE=func DEF_FILE=$def SPEF_FILE=$spef VIEWS_OUT=$out/lags \
+    openroad -no_init -threads 4 -exit scripts/clock_arrivals.tcl > "$out/lags_$corner.log" 2>&1; then
+  tail -5 "$out/lags_$corner.log"
+  echo "reset sweep: FAIL, no clock arrivals for $corner"
+  exit 1
+fi
+lags=
+for clock in core ft st; do
+  lag=$(awk -v clock=${clock}_clk '$3 == clock { printf "%.4f", $4 / 1000 }' "$out/lags/logs/arrival_func_$corner.tsv")
+  if [ -z "$lag" ]; then
+    echo "reset sweep: FAIL, no mean arrival of ${clock}_clk at $corner"
+    exit 1
+  fi
+  lags="$lags +${clock}_lag_ns=$lag"
+done
+echo "input lags at $corner:$lags"
+
 # cell models and the read pointers' flops
 if ! python3 tests/reset_sweep/netlist_bench.py "$netlist" "$kit" "$out" --macro-models rtl/models/*.sv \
     > "$out/bench.log" 2>&1; then
@@ -52,7 +72,7 @@ for seed in $seeds; do
   timeout 3600 poppy sim --timescale 1ns/1ps -incdir "$out" -f "$out/files.f" --top pme_tier_reset_tb -define PME_NETLIST \
     -sdf "max:pme_tier_reset_tb.bench.dut=$out/$corner.sdf" -sdf_mtm max -sdf_macro fakeram7_128x64,fakeregfile_128x64 +neg_tchk \
     -tchk_report "$out/violations.$corner.seed$seed.txt" -initreg random:$seed --seed $seed --threads 4 \
-    +test=tier_reset_edges +seed=$seed +steps=$steps $extra > "$log" 2>&1
+    +test=tier_reset_edges +seed=$seed +steps=$steps $lags $extra > "$log" 2>&1
   status=$?
   seconds=$(( $(date +%s) - start ))
   python3 tests/reset_sweep/sweep_summary.py "$log" "$out/violations.$corner.seed$seed.txt" \
