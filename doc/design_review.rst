@@ -361,7 +361,7 @@ Release 1.4 makes each tier port take its own reset at its own clock edge, with 
      - The count window against the pins. ``make reset-path`` counts the window from the edge at the tier clock pin (reset at D plus setup less the register's clock arrival), and the interface document defines the handshake at that edge. The hand-off budgets count from the mean clock arrival at the registers (207 ps for ``ft_clk`` and 185 ps for ``st_clk`` at SS on run 17), and with an output minimum delay of 0 a controller that meets them can sample ``ft_cmd_valid`` up to that long after the edge at the clock pin. If the valid falls at the pin in that time, such a controller sees 0 at an edge at which ``take_gray`` counts the command, and the command is lost. The flow bounds the way from the synchronizer to ``take_gray`` at 200 ps, longer than release 1.3's whole path from the pin to the port (174 to 179 ps), so the margin comes mostly from crediting the register's own clock insertion. No release 1.4 layout has been checked.
      - low
      - Open. The interface document now names the edge at the block's clock pin and says that a controller sampling later, as the budgets allow, can lose the command offered at that edge. Judging the window in the budgets' frame would need about 120 ps more on the reset path to each tier valid, against bounds of 400 and 300 ps, which this release does not add.
-     - ``make reset-path`` (not yet run on a release 1.4 layout)
+     - ``make reset-path`` (passed on run 19)
    * - 48
      - The interface document says that the take pointer and the written count are the only registers in the port that see the reset as it falls, and that every other register takes it at an edge of the port's own clock. ``outgoing_valid`` takes ``rst_n`` in its next value, ``constraints/reset_crossings.tsv`` lists eleven more per port as unread survivors that see it through the gated handshakes (``accepted``, ``owed``, ``beat_full``, ``done_lines`` and others), and the staging buffers' read sides take the tier's synchronizer output directly. None of them changes an outcome, since each is unread or cleared before it is used, but the specification that verification works from states an internal property that the RTL does not have.
      - low
@@ -406,9 +406,14 @@ Release 1.4 makes each tier port take its own reset at its own clock edge, with 
      - Scan shift with the resets held. In scan mode every ``reset_sync`` output is 1, and the new stages shift like any other register. When ``scan_mode`` falls with the pins still low, ``running`` and the ``*_step`` stages hold shifted values for two edges, but the tier valids are gated by ``rst_n``, which is then 0, and ``host_req_ready`` and ``remap_valid`` by ``core_reset_n``. ``drop_all`` empties the slots once both clocked copies fall, and the FIFOs' tier sides clear, so the 16 cycles of all three resets that the integration notes ask for after scan leave every register of the change cleared. The four-state check passed on the committed RTL.
      - none
      - Holds. Row 49 concerns the capture paths of the new stages.
-     - ``test=scan`` (capture), ``make scan-shift`` (shift, not run here), four-state check of ``tests/xprop``
+     - ``test=scan`` (capture), ``make scan-shift`` (shift, passed on run 19), four-state check of ``tests/xprop``
    * - 57
      - The release of a tier reset. ``rst_n`` rises at the second tier edge after the pin and ``running`` two edges later, so the port acts from about the fifth edge, as the interface document says. In between, ``running`` holds ``cmd_valid`` and ``wr_valid`` at 0, the take pointer moves only to drop an engine command, and ``incoming_clear``, whose reset value is 1, holds the staging buffer's read side, which leaves its own reset at the second edge. The port returns in WAIT, drops engine commands at the FIFO head until an abort gives it the epoch, and offers host commands kept in its slots before those in the FIFO. Core sees the release four or five core edges after the pin.
      - none
      - Holds.
      - ``test=reset_ft``, ``test=reset_st`` (an access in the first cycle after the reset)
+   * - 58
+     - Found after the review, by the tier reset sweep on release 1.4's routed layout (run 19) at SS. A fast-tier pin that fell 6 or 48 ps after the edge at which a host command was taken, or 31 to 111 ps before the next edge, left the command uncounted, and the block offered it again after the reset. The reset reaches the take pointer's D as early as 132.9 ps after the pin and its clock as late as 206.2 ps after the edge, so a fall up to 73.3 ps after an edge can stop that edge's count. The interface table claimed a count for every fall after the edge and for a fall less than the count window before it. The FIFO and the slots stayed in agreement in every round.
+     - low
+     - The interface now says that a fall less than 100 ps after the edge, or less than the count window before it, may or may not stop the count, and that a host command taken there is either lost with the controller's reset or offered once more after it. ``make reset-path`` bounds the early side at 100 ps (73.3 ps at SS and 51.1 ps at FF on run 19), and the sweep allows one more offer in that time and no other.
+     - ``make reset-sweep`` (128 of 128 rounds, seeds 1 and 2), ``make reset-path`` and its case ``late_clock``

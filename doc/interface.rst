@@ -339,30 +339,34 @@ During its own reset a tier port offers no command and no write data, and ignore
 
 The first tier edge after a tier's reset pin falls can still show a command or a write beat offered, because the valid outputs take up to 400 ps (300 ps) to fall. Both sides count a command or a beat as handed over at an edge at which its valid and its ready are both 1 at the pins. The block makes that count in one register for commands (the take pointer of the port's two command slots) and one for beats (the written-line count that core reads). Of the port's registers that keep their value through the reset, these two are the only ones that see it as it falls. The port's other registers are cleared at a clock edge of its own, two edges after the pin, and the command FIFO's pointers and the slots change only at such edges, so a reset that falls anywhere in a tier cycle leaves them in agreement.
 
-The edge is the one at the block's tier clock pin. Each counting register stops counting earlier, measured from that edge, than the pins stop showing the valid (the count window is shorter than the output's earliest fall, which ``make reset-path`` checks on the routed layout at SS and FF). So, for a command offered at that first edge with ``*_cmd_ready`` at 1:
+The edge is the one at the block's tier clock pin. Each counting register stops counting earlier, measured from that edge, than the pins stop showing the valid (the count window is shorter than the output's earliest fall, which ``make reset-path`` checks on the routed layout at SS and FF). The reset also reaches the counting registers along paths of different lengths, and their clock arrives later than the edge at the pin, so a pin that falls just after the edge can still stop the count of a command taken at that edge. The block allows for that up to 100 ps after the edge, which ``make reset-path`` also checks (73.3 ps at most on release 1.4's layout, the fast tier's take pointer at SS, run 19). So, for a command offered at an edge with ``*_cmd_ready`` at 1:
 
 .. list-table::
    :header-rows: 1
 
-   * - Pin falls before the edge
+   * - Pin falls
      - Pins show
      - Controller
      - Block
-   * - less than the count window
+   * - 100 ps or more after the edge
      - valid
      - takes the command
      - counts it as taken
-   * - from the count window to the output's earliest fall
+   * - less than 100 ps after the edge, or before it by less than the count window
+     - valid
+     - takes the command
+     - may count it or not
+   * - before the edge, from the count window to the output's earliest fall
      - valid
      - takes the command
      - does not count it
-   * - from the output's earliest fall to the bound (400 ps or 300 ps)
+   * - before the edge, from the output's earliest fall to the bound (400 ps or 300 ps)
      - valid or not
      - may take it
      - does not count it
-   * - the bound or more
+   * - before the edge by the bound or more
      - not valid
      - takes nothing
      - does not count it
 
-A command that the block does not count is kept if it is a host command and offered again after the reset, in order, before any command behind it, and dropped if it is an engine command. The controller has been reset from its pin, so a command that it took at that edge and that the block offers again reaches it once after its reset ends. A command that both sides counted belongs to the controller, like any command taken before the pin fell, and is lost with the controller's other commands when its reset takes effect. The block never counts as taken a command that the pins did not show at the edge at its clock pin. A controller that samples the pins later than that edge, as the port budgets allow (by up to the mean clock arrival at the block's registers, about 200 ps at SS), can see the valid already fallen at an edge at which the block counts the command, if the pin falls close to that edge. Such a command is lost, and a controller that must not lose it has to sample at the edge at the block's clock pin. A write beat follows the same rule, and because the reset tier's engine writes belong to swaps that the reset aborts, the block offers no later beat of them. The first cycle after a reset ends in which the domain can act, the block behaves as after the first reset: a request offered then is taken once ``host_req_ready`` is 1, and is routed with no entry live; a command offered by a tier port then comes from a host request taken after the reset or kept through it.
+A command that the block does not count is kept if it is a host command and offered again after the reset, in order, before any command behind it, and dropped if it is an engine command. The controller has been reset from its pin, so a command that it took at that edge and that the block offers again reaches it once after its reset ends. A host command taken at an edge less than 100 ps before the pin falls is therefore either lost with the controller's other commands or offered once more after the reset, as the take pointer caught it. The command FIFO and the slots agree in both cases. A command that both sides counted belongs to the controller, like any command taken before the pin fell, and is lost with the controller's other commands when its reset takes effect. The block never counts as taken a command that the pins did not show at the edge at its clock pin. A controller that samples the pins later than that edge, as the port budgets allow (by up to the mean clock arrival at the block's registers, about 200 ps at SS), can see the valid already fallen at an edge at which the block counts the command, if the pin falls close to that edge. Such a command is lost, and a controller that must not lose it has to sample at the edge at the block's clock pin. A write beat follows the same rule, and because the reset tier's engine writes belong to swaps that the reset aborts, the block offers no later beat of them. The first cycle after a reset ends in which the domain can act, the block behaves as after the first reset: a request offered then is taken once ``host_req_ready`` is 1, and is routed with no entry live; a command offered by a tier port then comes from a host request taken after the reset or kept through it.

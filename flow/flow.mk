@@ -291,7 +291,7 @@ area-by-function:
 # arcs traced, with sign-off's parasitics, and the tier ports' counting registers against their pins
 # at SS and FF. Its bad inputs: release 1.2's layout, whose four tier outputs miss the bound,
 # extracted here; bounds tighter than every path on this layout; and tier clocks that reach the
-# counting registers 250 ps early.
+# counting registers 250 ps early, or 150 ps late.
 .PHONY: reset-path reset-path-case
 RESET_PATH = openroad -no_init -threads 1 -exit scripts/reset_path.tcl
 RESET_PATH_CASES ?= $(FLOW_BUILD)/reset_path_cases
@@ -319,4 +319,9 @@ reset-path-case: $(RELEASE_1_2_DEF)
 	  echo "reset path case early_clock: FAIL, the check passed"; exit 1; fi
 	@grep '^FAIL .*counted by' $(RESET_PATH_CASES)/early_clock.log
 	@test $$(grep -c '^FAIL [fs]t_\(cmd\|wr\)_valid counted by .*margin -' $(RESET_PATH_CASES)/early_clock.log) -eq 4
-	@echo "reset path cases: 3 passed, 0 failed"
+	@if DEF_FILE=$(FLOW_RESULTS)/6_final.def SPEF_FILE=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	    EXTRA_SDC=tests/cases/reset_path_late_clock.sdc $(RESET_PATH) > $(RESET_PATH_CASES)/late_clock.log 2>&1; then \
+	  echo "reset path case late_clock: FAIL, the check passed"; exit 1; fi
+	@grep '^FAIL .*after the edge' $(RESET_PATH_CASES)/late_clock.log
+	@test $$(grep -c '^FAIL [fs]t_\(cmd\|wr\)_valid counted by .*after the edge' $(RESET_PATH_CASES)/late_clock.log) -eq 4
+	@echo "reset path cases: 4 passed, 0 failed"

@@ -183,6 +183,38 @@ foreach {pin port pattern} $counters {
   }
 }
 
+# A pin that falls just after an edge can still reach a counting register ahead of that edge, and
+# stop the count of a command or beat that the pins showed taken before the fall. The block then
+# keeps such a host command and offers it again after the reset, which the interface allows for a
+# fall up to 100 ps after the edge. The register's hold time is left out.
+set after_bound 100.0
+foreach {pin port pattern} $counters {
+  set worst ""
+  foreach register [get_cells $pattern] {
+    set name [get_full_name $register]
+    set path [lindex [find_timing_paths -from [get_ports $pin] -to [get_pins $name/D] -path_delay min -unconstrained] 0]
+    if {$path eq ""} {
+      puts "FAIL $port: no earliest path from $pin to $name/D at $corner"
+      incr counted_failed
+      continue
+    }
+    set arrival [get_property [lindex [get_property $path points] end] arrival]
+    set clock [get_property [get_pins $name/CLK] arrival_max_rise]
+    set after [expr {$clock - $arrival}]
+    if {$worst eq "" || $after > [lindex $worst 0]} {
+      set worst [list $after $name $arrival $clock]
+    }
+  }
+  if {$worst eq ""} continue
+  lassign $worst after name arrival clock
+  set verdict [expr {$after <= $after_bound ? "PASS" : "FAIL"}]
+  puts [format "%s %s counted by %s: a fall up to %.1f ps after the edge can stop the count (earliest reset at D %.1f, latest clock %.1f), at most %.0f ps at %s" \
+    $verdict $port $name $after $arrival $clock $after_bound $corner]
+  if {$after > $after_bound} {
+    incr counted_failed
+  }
+}
+
 set counted [expr {[llength $counters] / 3}]
 if {$failed || $counted_failed} {
   puts "reset path: $failed of $total outputs and $counted_failed of $counted counting registers failed at $corner"

@@ -42,6 +42,11 @@ package bench_pkg;
   // its reset pin falls, and a handshake there counts. It is 0 on the RTL.
   real reset_window_ns   [2];
 
+  // On a routed netlist a tier reset that falls this long or less after an edge may still stop the
+  // count of a command taken at that edge, so such a host command may be offered once more after the
+  // reset. It is 0 on the RTL.
+  real reoffer_after_edge_ns [2];
+
   // controller state seen by the test
   int commands_offered   [2];
   int commands_taken     [2];

@@ -65,6 +65,10 @@ package pme_ref_pkg;
     // requests by tag
     host_request requests  [int];
     host_request stale     [int];
+    host_request reoffer   [int];
+    host_request recent    [int];
+    realtime     recent_ns [int];
+    int          reoffered = 0;
     bit          forbidden [int];
     int          last_seq  [bit [46:0]];
     bit          tag_used  [4096];
@@ -312,6 +316,16 @@ package pme_ref_pkg;
       end
       if (requests.exists(tag))
         return requests[tag];
+      if (reoffer.exists(tag)) begin
+        host_request request = reoffer[tag];
+        reoffer.delete(tag);
+        request.offered = 0;
+        request.measure_path = 0;
+        request.not_held = 0;
+        requests[tag] = request;
+        reoffered++;
+        return request;
+      end
       if (stale.exists(tag)) begin
         if (offer_ns > core_reset_reach_ns(tier))
           fail(port, $sformatf("command of tag %h, taken before the core reset at %0.3f ns, offered at %0.3f ns",
@@ -410,12 +424,55 @@ package pme_ref_pkg;
                         read_value));
       end
       if (requests.exists(tag)) begin
+        if (reoffer_after_edge_ns[tier] > 0.0) begin
+          recent[tag] = request;
+          recent_ns[tag] = $realtime;
+        end else begin
+          free_tag(tag);
+        end
         requests.delete(tag);
-        free_tag(tag);
+        forget_recent();
       end else begin
         stale.delete(tag);
       end
       return request.data;
+    endfunction
+
+    // Host commands executed in the last nanosecond keep their tags, since a controller reset close
+    // behind may lose them and the block may offer them again.
+    function void forget_recent();
+      int tags [$];
+      foreach (recent[tag])
+        if ($realtime - recent_ns[tag] > 1.0)
+          tags.push_back(tag);
+      foreach (tags[i]) begin
+        recent.delete(tags[i]);
+        recent_ns.delete(tags[i]);
+        free_tag(tags[i]);
+      end
+    endfunction
+
+    function void host_reset_near(int tier, realtime window);
+      int tags [$];
+      foreach (recent[tag])
+        if (recent[tag].offer_tier == tier && $realtime - recent_ns[tag] <= window)
+          tags.push_back(tag);
+      foreach (tags[i]) begin
+        reoffer[tags[i]] = recent[tags[i]];
+        recent.delete(tags[i]);
+        recent_ns.delete(tags[i]);
+      end
+    endfunction
+
+    // A controller reset lost a host command that it took so close to the reset's fall that the block
+    // may not have counted it. The block then offers it once more, and its tag stays reserved.
+    function void host_may_return(bit [15:0] tag);
+      if (requests.exists(tag)) begin
+        reoffer[tag] = requests[tag];
+        requests.delete(tag);
+      end else begin
+        host_lost(tag);
+      end
     endfunction
 
     // a controller reset lost the host commands it had not executed

@@ -131,6 +131,61 @@ module pme_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
+  // On a routed netlist each clock reaches the block's registers at its tree's mean arrival, where
+  // the port budgets start (no hold before it), so every input is moved that much after the bench
+  // drives it. Resets and scan pins are driven as they are.
+`ifdef PME_NETLIST
+  real core_lag_ns = 0.0;
+  real ft_lag_ns = 0.0;
+  real st_lag_ns = 0.0;
+
+  initial begin
+    if (!$value$plusargs("core_lag_ns=%f", core_lag_ns) || !$value$plusargs("ft_lag_ns=%f", ft_lag_ns)
+        || !$value$plusargs("st_lag_ns=%f", st_lag_ns))
+      $fatal(1, "netlist run without +core_lag_ns, +ft_lag_ns and +st_lag_ns");
+  end
+
+  logic         host_req_valid_in = 0;
+  logic [45:0]  host_req_addr_in = '0;
+  logic [1:0]   host_req_opcode_in = '0;
+  logic [15:0]  host_req_tag_in = '0;
+  logic         remap_ready_in = 0;
+  logic         ft_cmd_ready_in = 0;
+  logic         ft_rd_valid_in = 0;
+  logic [255:0] ft_rd_data_in = '0;
+  logic         ft_wr_ready_in = 0;
+  logic         st_cmd_ready_in = 0;
+  logic         st_rd_valid_in = 0;
+  logic [255:0] st_rd_data_in = '0;
+  logic         st_wr_ready_in = 0;
+
+  always @(host_req_valid, host_req_addr, host_req_opcode, host_req_tag, remap_ready) begin
+    host_req_valid_in <= #(core_lag_ns) host_req_valid;
+    host_req_addr_in <= #(core_lag_ns) host_req_addr;
+    host_req_opcode_in <= #(core_lag_ns) host_req_opcode;
+    host_req_tag_in <= #(core_lag_ns) host_req_tag;
+    remap_ready_in <= #(core_lag_ns) remap_ready;
+  end
+
+  always @(ft_cmd_ready, ft_rd_valid, ft_rd_data, ft_wr_ready) begin
+    ft_cmd_ready_in <= #(ft_lag_ns) ft_cmd_ready;
+    ft_rd_valid_in <= #(ft_lag_ns) ft_rd_valid;
+    ft_rd_data_in <= #(ft_lag_ns) ft_rd_data;
+    ft_wr_ready_in <= #(ft_lag_ns) ft_wr_ready;
+  end
+
+  always @(st_cmd_ready, st_rd_valid, st_rd_data, st_wr_ready) begin
+    st_cmd_ready_in <= #(st_lag_ns) st_cmd_ready;
+    st_rd_valid_in <= #(st_lag_ns) st_rd_valid;
+    st_rd_data_in <= #(st_lag_ns) st_rd_data;
+    st_wr_ready_in <= #(st_lag_ns) st_wr_ready;
+  end
+
+  `define PME_INPUT(name) name``_in
+`else
+  `define PME_INPUT(name) name
+`endif
+
   pme_top dut (
     .core_clk        (core_osc),
     .ft_clk          (ft_osc),
@@ -139,39 +194,39 @@ module pme_tb;
     .core_rst_n      (core_rst_n),
     .ft_rst_n        (ft_rst_n),
     .st_rst_n        (st_rst_n),
-    .host_req_valid  (host_req_valid),
+    .host_req_valid  (`PME_INPUT(host_req_valid)),
     .host_req_ready  (host_req_ready),
-    .host_req_addr   (host_req_addr),
-    .host_req_opcode (host_req_opcode),
-    .host_req_tag    (host_req_tag),
+    .host_req_addr   (`PME_INPUT(host_req_addr)),
+    .host_req_opcode (`PME_INPUT(host_req_opcode)),
+    .host_req_tag    (`PME_INPUT(host_req_tag)),
     .remap_valid     (remap_valid),
-    .remap_ready     (remap_ready),
+    .remap_ready     (`PME_INPUT(remap_ready)),
     .remap_slow_page (remap_slow_page),
     .remap_fast_page (remap_fast_page),
     .remap_status    (remap_status),
     .remap_lines     (remap_lines),
     .remap_started   (remap_started),
     .ft_cmd_valid    (ft_cmd_valid),
-    .ft_cmd_ready    (ft_cmd_ready),
+    .ft_cmd_ready    (`PME_INPUT(ft_cmd_ready)),
     .ft_cmd_addr     (ft_cmd_addr),
     .ft_cmd_write    (ft_cmd_write),
     .ft_cmd_host     (ft_cmd_host),
     .ft_cmd_tag      (ft_cmd_tag),
-    .ft_rd_valid     (ft_rd_valid),
-    .ft_rd_data      (ft_rd_data),
+    .ft_rd_valid     (`PME_INPUT(ft_rd_valid)),
+    .ft_rd_data      (`PME_INPUT(ft_rd_data)),
     .ft_wr_valid     (ft_wr_valid),
-    .ft_wr_ready     (ft_wr_ready),
+    .ft_wr_ready     (`PME_INPUT(ft_wr_ready)),
     .ft_wr_data      (ft_wr_data),
     .st_cmd_valid    (st_cmd_valid),
-    .st_cmd_ready    (st_cmd_ready),
+    .st_cmd_ready    (`PME_INPUT(st_cmd_ready)),
     .st_cmd_addr     (st_cmd_addr),
     .st_cmd_write    (st_cmd_write),
     .st_cmd_host     (st_cmd_host),
     .st_cmd_tag      (st_cmd_tag),
-    .st_rd_valid     (st_rd_valid),
-    .st_rd_data      (st_rd_data),
+    .st_rd_valid     (`PME_INPUT(st_rd_valid)),
+    .st_rd_data      (`PME_INPUT(st_rd_data)),
     .st_wr_valid     (st_wr_valid),
-    .st_wr_ready     (st_wr_ready),
+    .st_wr_ready     (`PME_INPUT(st_wr_ready)),
     .st_wr_data      (st_wr_data),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
@@ -355,9 +410,13 @@ module pme_tb;
         model.check(host_req_ready !== 1'b1, "host_req", "host_req_ready is 1 during the core reset");
         model.check(remap_valid !== 1'b1, "remap", "remap_valid is 1 during the core reset");
       end
+`ifndef PME_NETLIST
+      // With the layout's delays a registered ready also settles after the half cycle, so this
+      // check of the RTL is left out of netlist runs.
       if (core_rst_n && core_rst_at_negedge && valid_changed && !remap_ready_changed)
         model.check((host_req_ready === 1'b1) == ready_at_negedge, "host_req",
                     "host_req_ready changed in the cycle in which host_req_valid changed");
+`endif
 
       // host handshake
       if (host_req_valid && host_req_ready === 1'b1 && !core_rst_n) begin

@@ -1600,6 +1600,8 @@ package pme_test_pkg;
           reset_edge_round(tier, step, steps, hold_base, pulses);
       drain();
       checked_swap("after the tier reset sweep");
+      $display("tier reset sweep: %0d host commands taken near a reset's fall were offered again after it",
+               model.reoffered);
     endtask
 
     // ---------------------------------------------------------------

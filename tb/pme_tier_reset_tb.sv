@@ -32,6 +32,8 @@ module pme_tier_reset_tb;
     // valid outputs after a tier pin falls, on the netlist
     reset_window_ns[0] = 0.4;
     reset_window_ns[1] = 0.3;
+    reoffer_after_edge_ns[0] = 0.1;
+    reoffer_after_edge_ns[1] = 0.1;
 `endif
   end
 

@@ -31,6 +31,7 @@ module tier_ctrl #(
     line_t     data;
     realtime   beat_ns;
     int        order;
+    realtime   taken_ns;
   } command_t;
 
   typedef struct {
@@ -151,8 +152,12 @@ module tier_ctrl #(
     if (armed) begin
       lost_count++;
       image.delete();
+      model.host_reset_near(TIER, reoffer_after_edge_ns[TIER]);
       foreach (pending[i])
-        if (pending[i].host)
+        if (pending[i].host && reoffer_after_edge_ns[TIER] > 0.0
+            && $realtime - pending[i].taken_ns <= reoffer_after_edge_ns[TIER])
+          model.host_may_return(pending[i].tag);
+        else if (pending[i].host)
           model.host_lost(pending[i].tag);
       pending.delete();
       write_orders.delete();
@@ -217,6 +222,7 @@ module tier_ctrl #(
       command.data = '0;
       command.beat_ns = 0.0;
       command.order = next_order++;
+      command.taken_ns = $realtime;
       command.swap_id = -1;
       commands_taken[TIER]++;
       if (trace)
@@ -240,7 +246,8 @@ module tier_ctrl #(
   endtask
 
   // A command taken in the window after the pin falls reaches a controller in reset and is lost
-  // with it. A beat taken there is lost too.
+  // with it, and the block, which need not have counted it, may offer a host command once more. A
+  // beat taken there is lost.
   task automatic sample_in_window();
     if (cmd_valid === 1'b1 && cmd_ready) begin
       commands_taken[TIER]++;
@@ -250,7 +257,7 @@ module tier_ctrl #(
       if (cmd_host === 1'b1) begin
         model.host_offer(TIER, cmd_addr, cmd_write, cmd_tag, $realtime);
         model.host_accept(TIER, cmd_tag);
-        model.host_lost(cmd_tag);
+        model.host_may_return(cmd_tag);
       end else begin
         void'(model.engine_taken(TIER, cmd_addr, cmd_write, cmd_tag, $realtime));
       end
