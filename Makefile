@@ -170,7 +170,8 @@ views-check-case:
 # Hand-off figures of one run, from that run's own reports: the pin map from its routed DEF, and the
 # clock arrivals of make views, sign-off's hold slack and the hold-buffer share, written between the
 # handoff-figures markers of the documents. Run make views on the same layout first. For a metal-only
-# change, HANDOFF_START names the DEF it started from, which its report lists too.
+# change, HANDOFF_START names the DEF it started from, and for a layout at a frozen outline the
+# reference DEF of sign-off's [frozen] table, which its report lists too.
 .PHONY: pin-map handoff-figures handoff-figures-case
 RUN_NAME ?= final_pass
 HANDOFF_OUT ?= $(VIEWS_OUT)/handoff

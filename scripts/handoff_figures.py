@@ -85,8 +85,8 @@ def read_report(path, def_path, start_path=None):
     failed = sorted(name for name, check in report["checks"].items()
                     if isinstance(check, dict) and check.get("status") == "fail")
 
-    # A sign-off of a metal-only change lists its start DEF too. The caller then names the start, and
-    # the DEF must be the other one, listed by its path.
+    # A sign-off of a metal-only change lists its start DEF too, and one with a frozen outline its
+    # reference. The caller then names that one, and the DEF must be the other, listed by its path.
     routed = {os.path.normpath(name): value for name, value in (report.get("inputs") or {}).items()
               if name.endswith("/6_final.def")}
     listed = list(routed.values())
@@ -241,7 +241,9 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--start", dest="start_path", help="the start DEF of a metal-only change")
+    parser.add_argument("--start", dest="start_path",
+                        help="the other routed DEF that the report lists: the start of a metal-only change, "
+                             "or the reference of sign-off's frozen table")
     parser.add_argument("--cell-shares", required=True)
     parser.add_argument("--arrivals", required=True)
     parser.add_argument("--root", default=".")
