@@ -252,6 +252,41 @@ The change adds 138 registers (two slots of 63 bits in each port, and twelve syn
 
 The registers that see the reset as it falls must see it early enough. A port register counts a handshake at an edge if the reset reaches its D input after that edge, counted from the edge at the clock pin (the latest arrival plus setup, less the register's earliest clock arrival). The pins show the valid falling from the earliest fall at the port's driver. The layout feeds the reset pins of these registers' cones from buffers of their own beside the synchronizer (``flow/reset_outputs.tcl``), and the flow's SDC bounds the path from the synchronizer's last stage to their D inputs at 200 ps, which keeps hold repair off it. ``make reset-path`` checks the inequality at SS and FF.
 
+Results of release 1.4
+----------------------
+
+On release 1.4's netlist ``make reset-crossings`` lists 690 surviving register bits, each with its class in ``constraints/reset_crossings.tsv``: 40 isolated, 20 single (the take pointers and the written-line counts of both ports) and 630 unread, and no fault. On the routed layout of run 19 ``make reset-path`` measured the counting registers at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Count window, SS / FF
+     - Valid's earliest fall, SS / FF
+     - A fall after the edge that can still stop the count, SS / FF
+   * - ``u_ft_port.take_gray``
+     - 49.6 / 15.0 ps
+     - 142.4 / 82.2 ps
+     - 73.3 / 51.1 ps
+   * - ``u_ft_port.written_gray``
+     - 70.7 / 27.5 ps
+     - 147.3 / 84.7 ps
+     - 46.5 / 34.4 ps
+   * - ``u_st_port.take_gray``
+     - 56.7 / 18.1 ps
+     - 152.5 / 87.8 ps
+     - 55.4 / 42.9 ps
+   * - ``u_st_port.written_gray``
+     - 82.7 / 33.0 ps
+     - 152.4 / 87.5 ps
+     - 32.6 / 28.1 ps
+
+The last column was found by the tier reset sweep on that layout, and the interface now allows up to 100 ps for it (review row 58). The reset reaches a counting register's D along paths of different lengths (132.9 to 192.1 ps for the fast take pointer at SS), and the register's clock arrives 173.5 to 206.2 ps after the edge at the pin, so near the edge the pointer's one changing bit may or may not take that edge's handshake. Either outcome leaves the FIFO and the slots in agreement, because the handshake flips one Gray bit and nothing else sees the reset as it falls. The sweep with the layout's delays passes at SS and FF on release 1.4 and fails on release 1.3 (``tb/README.rst``).
+
+Release 1.4 added 138 registers at release 1.3's outline, and start utilization rose from 53.95 % to 54.31 %, over the target's tolerance of one point. Three synthesis attempts did not bring it back, and the core can't grow inside the frozen die (``runs/reset_pass.rst``). It is the one row of ``signoff/pending``.
+
+Release 1.3's flow asked for 36 to 38 ps more hold at the tier outputs in shift than sign-off does, because the layout tool times the outputs' 0 ps budget against the late clock arrival of the reference register and sign-off against its early one, and repair placed about 800 hold cells at output ports for it (743 in trial J). Release 1.4's flow takes 25 ps of that back (``constraints/flow.sdc``). On run 19's layout ``make hold-classes`` still finds 495 hold cells (28.9 um2) behind 283 output endpoints, every one of which keeps more than 16 ps in every mode and corner without them.
+
 Floorplan
 =========
 

@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is a run that decided something. Up to run 3, timing is the slow corner (SS) after global placement with placement parasitics, ideal clocks, 5 % derates and the specification's uncertainty, read from the placed DEF by ``scripts/place_timing.tcl`` with ``constraints/func.sdc``; hold, routing overflow and DRC are not reached there. Runs 4 and 7 to 14 are the sign-off command's whole runs on the routed layout (extracted parasitics, propagated clocks), and run 6 is its slack, clocks, electrical, routing and IR checks alone; their WNS is the worst setup slack at SS in func, and hold the worst over modes and corners. Cells are instances after global placement without well taps. Records of the runs are in the files named in the first column. ``signoff.csv`` is written by the sign-off command's ``--record`` option, last by run 17, which wrote release 1.3's figures under ``pme_top``; the rows of release 1.2's changed layout (``pme_top-eco``, runs 15 and 16) stay as they were. The Placement overflow column gives global-routing overflow from run 10 on.
+Each row is a run that decided something. Up to run 3, timing is the slow corner (SS) after global placement with placement parasitics, ideal clocks, 5 % derates and the specification's uncertainty, read from the placed DEF by ``scripts/place_timing.tcl`` with ``constraints/func.sdc``; hold, routing overflow and DRC are not reached there. Runs 4 and 7 to 14 are the sign-off command's whole runs on the routed layout (extracted parasitics, propagated clocks), and run 6 is its slack, clocks, electrical, routing and IR checks alone; their WNS is the worst setup slack at SS in func, and hold the worst over modes and corners. Cells are instances after global placement without well taps. Records of the runs are in the files named in the first column. ``signoff.csv`` is written by the sign-off command's ``--record`` option, last by run 20, which wrote release 1.4's figures under ``pme_top`` (runs 18 and 19 wrote the same); the rows of release 1.2's changed layout (``pme_top-eco``, runs 15 and 16) stay as they were. The Placement overflow column gives global-routing overflow from run 10 on.
 
 RTL freeze
 ==========
@@ -204,3 +204,48 @@ The one RTL change since then is release 1.2's, folded into ``rtl/pme_top.sv`` a
      - 0 (router), 0 (deck)
      - 47,747 / 7,663
 
+   * - `reset_pass <reset_pass.rst>`_ run 18
+     - 6fe43d1 (release 1.4's first candidate), clean clone
+     - ``make signoff SIGNOFF_ARGS=--record``, then ``--release`` on its build; the floorplan check failed at start utilization (54.31 %); views and model-arcs passed
+     - +69.8 / +234.4 / +276.9 (SS / TT / FF)
+     - 0
+     - +13.7 at FF, both modes
+     - 121
+     - 0 (router), 0 (deck)
+     - 46,867 / 7,711.5
+   * - `reset_pass <reset_pass.rst>`_ U1 to U4
+     - clones of 87b0921, synthesis changed alone
+     - start utilization: high effort 54.30 %, an area goal 54.31 %, drive-1 flops 54.39 %, area trade-offs 54.96 to 55.34 %, judged at the floorplan
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 38,147 to 40,060 synthesized cells
+   * - `reset_pass <reset_pass.rst>`_ run 19
+     - 0df0ea0, clean clone
+     - ``make signoff SIGNOFF_ARGS=--record``: run 18's layout byte for byte, SIGNOFF PASS and every own check, start utilization a listed miss; then views, model-arcs, hand-off figures, the picture and the tier reset sweeps (first failing on the bench's input timing, then passing)
+     - as run 18
+     - 0
+     - as run 18
+     - 121
+     - 0 (router), 0 (deck)
+     - as run 18
+   * - `reset_pass <reset_pass.rst>`_ run 20
+     - 2c90e5e (release 1.4), clean clone
+     - ``make signoff SIGNOFF_ARGS=--record`` with the netlist sweep's bench: run 19's layout byte for byte, SIGNOFF PASS and every own check, then ``--release`` on its build
+     - as run 18
+     - 0
+     - as run 18
+     - 121
+     - 0 (router), 0 (deck)
+     - as run 18
+   * - `reset_pass <reset_pass.rst>`_ H
+     - e8d869e with the tier outputs' scan hold budget at 36 ps
+     - the flow to GDS: 2,701 hold cells and 7,730.5 um2 against run 19's 2,515 and 7,711.5, so not taken
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 47,057 / 7,730.5

@@ -93,3 +93,83 @@ passes the floorplan check only where each failing target is listed there at the
 gives; ``make floorplan-targets-cases`` shows it failing on five bad inputs (no row, a figure one
 hundredth of a point worse, a log without its summary, a stale row, an uncounted FAIL line). The
 release keeps medium effort: U1's 0.01 point is inside the reading's own rounding.
+
+Runs 19 and 20
+==============
+
+Run 19 is ``make -j2 signoff SIGNOFF_ARGS=--record FLOW_THREADS=8`` from a clean clone of commit
+0df0ea0 on a new machine, with release 1.3's layout rebuilt beside it (DEF sha1 22e39bea239b, as
+signed off). Its layout is run 18's byte for byte (DEF sha1 b2da46bd7b28), and its sign-off report
+gives run 18's figures to the last digit: SIGNOFF PASS, 30 passed, and all eight own checks PASS,
+``make floorplan-targets`` with start utilization as its one listed miss. The run took 26 minutes.
+
+Run 20 is the same command on commit 2c90e5e, which changed the bench for netlist runs, the reset-path
+check and the documents, and no input of the layout. It gave the same layout and figures (below).
+
+========================================  ==============  ==============
+Figure (sign-off report and own checks)   Release 1.3     Release 1.4
+========================================  ==============  ==============
+Setup slack, func SS / TT / FF (ps)       +78.0 / +223.6  +69.8 / +234.4
+                                          / +271.6        / +276.9
+Hold slack, func and shift, FF (ps)       +14.4           +13.7
+Hold buffers (share, cells)               2.87 %, 3,225   2.24 %, 2,515
+Cell area (um2)                           7,663.1         7,711.5
+Power, workload at TT (mW)                87.24           87.62
+IR drop VDD / VSS                         2.25 / 2.32 %   2.24 / 2.32 %
+Worst tree skew, insertion (ps)           62.6, 293       66.7, 301
+Global-routing overflow (tracks)          124             121
+Router markers                            0               0
+Scan chains                               16              16
+SLVT cells                                3.43 %          6.47 %
+Placed cells                              47,747          46,867
+Wire length (um)                          470,058         478,092
+Start utilization                         53.95 %         54.31 % (miss)
+========================================  ==============  ==============
+
+From run 19's build: ``make views`` (20 minutes), ``make views-check`` 19 passed, ``make model-arcs``
+32,628 passed (9,142 ask more of the top), 0 failed, in 19 minutes with three sessions.
+``make hold-classes`` finds 495 hold cells (28.9 um2) behind 283 output endpoints that keep more
+than 16 ps in every mode and corner without them; release 1.3 had about 800 at output ports.
+
+Tier reset sweep on the routed netlists
+=======================================
+
+``make reset-sweep`` on run 19's layout first failed 38 and 42 of 128 rounds (seeds 1 and 2)::
+
+  FAIL ft  1/64 offset 0.006 ns, held 3 cycles: 1 errors; first: ft_cmd: host command with tag 0001 that no outstanding request has
+  FAIL ft  2/64 offset 0.032 ns, held 4 cycles: 1 errors; first: host_req: host_req_ready changed in the cycle in which host_req_valid changed
+
+The bench drove every input at the clock pins' edges, while the layout's registers see each edge at
+the tree's mean arrival (265 ps for core, 194 ps for ft and 187 ps for st at SS), where the port
+budgets start. Inputs then reached the registers one cycle early, and a registered
+``host_req_ready`` settled after the half cycle at which the bench's ready check samples it. The
+bench now moves each domain's inputs by the mean arrival that ``tools/reset_sweep.sh`` measures on
+the same layout, and leaves the ready check to the RTL runs. Seed 1 then failed 5 of 128 rounds, each
+on a fast-tier host command taken at an edge 6 or 48 ps before the pin fell, or 31 to 111 ps before
+the next edge, and offered again after the reset. The earliest reset at the take pointer's D (132.9
+ps after the pin) comes before its latest clock (206.2 ps after the edge), so a fall up to 73.3 ps
+after an edge can stop that edge's count. The block then keeps the command and offers it again,
+which the interface did not state. The interface now allows it up to 100 ps after the edge,
+``make reset-path`` checks that bound, and the bench accepts one more offer there (review row 58).
+
+======================================  ==========  ===============  ====================================
+Layout, parasitics                      Seeds       Rounds passed    Failures
+======================================  ==========  ===============  ====================================
+release 1.4 (run 19), SS                1, 2        128, 128         none (5 host commands offered again
+                                                                     a seed)
+release 1.4 (run 19), FF, 32 offsets    1           64               none
+release 1.3, SS (``reset-sweep-case``)  1           101              read pointers disagree (3 rounds),
+                                                                     a command with another's write bit,
+                                                                     3 requests never reached a
+                                                                     controller, 20 swaps never reported
+======================================  ==========  ===============  ====================================
+
+Not run: the sweep at FF on release 1.3's layout, and more than two seeds at SS.
+
+Trial H: the tier outputs' scan hold budget
+===========================================
+
+Trial H set the flow's earliest budget at the tier outputs in shift to 36 ps in place of 25 ps, the
+whole difference between the layout tool's reference and sign-off's, and ran the flow to GDS with
+four threads. ``make cell-shares`` on its layout gave 2,701 hold cells (191.3 um2, 2.47 %) and a cell
+area of 7,730.5 um2, against run 19's 2,515 cells and 7,711.5 um2, so the change was not taken.
