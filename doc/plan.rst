@@ -283,7 +283,7 @@ On release 1.4's netlist ``make reset-crossings`` lists 690 surviving register b
 
 The last column was found by the tier reset sweep on that layout, and the interface now allows up to 100 ps for it (review row 58). The reset reaches a counting register's D along paths of different lengths (132.9 to 192.1 ps for the fast take pointer at SS), and the register's clock arrives 173.5 to 206.2 ps after the edge at the pin, so near the edge the pointer's one changing bit may or may not take that edge's handshake. Either outcome leaves the FIFO and the slots in agreement, because the handshake flips one Gray bit and nothing else sees the reset as it falls. The sweep with the layout's delays passes at SS and FF on release 1.4 and fails on release 1.3 (``tb/README.rst``).
 
-Release 1.4 added 138 registers at release 1.3's outline, and start utilization rose from 53.95 % to 54.31 %, over the target's tolerance of one point. Three synthesis attempts did not bring it back, and the core can't grow inside the frozen die (``runs/reset_pass.rst``). It is the one row of ``signoff/pending``.
+Release 1.4 added 138 registers at release 1.3's outline, and start utilization rose from 53.95 % to 54.31 %, over the target's tolerance of one point. Three synthesis attempts did not bring it back, and the core can't grow inside the frozen die (``runs/reset_pass.rst``). It is listed in ``signoff/pending``.
 
 Release 1.3's flow asked for 36 to 38 ps more hold at the tier outputs in shift than sign-off does, because the layout tool times the outputs' 0 ps budget against the late clock arrival of the reference register and sign-off against its early one, and repair placed about 800 hold cells at output ports for it (743 in trial J). Release 1.4's flow takes 25 ps of that back (``constraints/flow.sdc``). On run 19's layout ``make hold-classes`` still finds 495 hold cells (28.9 um2) behind 283 output endpoints, every one of which keeps more than 16 ps in every mode and corner without them.
 

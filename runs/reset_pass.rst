@@ -104,7 +104,15 @@ gives run 18's figures to the last digit: SIGNOFF PASS, 30 passed, and all eight
 ``make floorplan-targets`` with start utilization as its one listed miss. The run took 26 minutes.
 
 Run 20 is the same command on commit 2c90e5e, which changed the bench for netlist runs, the reset-path
-check and the documents, and no input of the layout. It gave the same layout and figures (below).
+check and the documents, and no input of the layout. It gave the same layout and figures (below), SIGNOFF PASS with 30 checks and all eight own checks
+in 24 minutes. The release reading of its build gave::
+
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS pme_top: 31 passed; not applicable: antenna, rebuilt, levels
+
+``make reset-path-case`` on the same build caught its four bad inputs (release 1.2's layout, tight
+bounds, clocks 250 ps early, clocks 150 ps late), and CI on commit b25871b passed 12 of 12 steps
+in 8.5 minutes.
 
 ========================================  ==============  ==============
 Figure (sign-off report and own checks)   Release 1.3     Release 1.4
@@ -172,4 +180,10 @@ Trial H: the tier outputs' scan hold budget
 Trial H set the flow's earliest budget at the tier outputs in shift to 36 ps in place of 25 ps, the
 whole difference between the layout tool's reference and sign-off's, and ran the flow to GDS with
 four threads. ``make cell-shares`` on its layout gave 2,701 hold cells (191.3 um2, 2.47 %) and a cell
-area of 7,730.5 um2, against run 19's 2,515 cells and 7,711.5 um2, so the change was not taken.
+area of 7,730.5 um2, against run 19's 2,515 cells and 7,711.5 um2. Sign-off's parasitics and slack
+checks on it (``--only parasitics,slack``) gave setup +91.8 ps at SS and hold +13.8 ps at FF, and
+``make hold-classes`` 311 hold cells (18.2 um2) behind the output endpoints, against run 19's 495
+(28.9 um2), every one still keeping more than 16 ps without them. The cells saved at the outputs came
+back at data inputs behind input ports (1,280 cells where func needs them, against 994), because
+the change draws the layout anew. The change was not taken, and the 495 cells stay listed in
+``signoff/pending`` with this trial and the 25 ps budget of release 1.4 as the two attempts.
