@@ -111,8 +111,8 @@ in 24 minutes. The release reading of its build gave::
   SIGNOFF PASS pme_top: 31 passed; not applicable: antenna, rebuilt, levels
 
 ``make reset-path-case`` on the same build caught its four bad inputs (release 1.2's layout, tight
-bounds, clocks 250 ps early, clocks 150 ps late), and CI on commit b25871b passed 12 of 12 steps
-in 8.5 minutes.
+bounds, clocks 250 ps early, clocks 150 ps late), ``make reset-sweep`` on it passed both seeds
+(128 of 128 rounds each, 3 min 51 s), and CI on commit b25871b passed 12 of 12 steps in 8.5 minutes.
 
 ========================================  ==============  ==============
 Figure (sign-off report and own checks)   Release 1.3     Release 1.4
