@@ -186,11 +186,14 @@ module tier_port #(
       hold <= 1'b0;
   end
 
-  // abort_epoch is steady while the request is up
+  // abort_epoch is steady while the request is up. The port takes it when an
+  // abort starts and again on each step into and in STATE_ACK, so that it never
+  // acknowledges a request whose epoch it has not taken: a core reset can end
+  // one request and raise the next while the port still drains the first.
   always_ff @(posedge clk) begin
     if (!running)
       epoch <= 1'b0;
-    else if (abort_start)
+    else if (abort_start || state_next == STATE_ACK)
       epoch <= abort_epoch;
   end
 
