@@ -10,6 +10,7 @@ module cmd_fifo #(
   localparam int INDEX_BITS = $clog2(DEPTH)
 ) (
   input  logic                  scan_en,
+  input  logic                  scan_mode,  // read only by the checks, which hold in functional operation
 
   // core side
   input  logic                  core_clk,
@@ -128,19 +129,19 @@ module cmd_fifo #(
   assign visible_count = write_binary_tier - read_binary;
 
   // checks
-  assert property (@(posedge tier_clk) disable iff (tier_core_rst_n !== 1'b1)
+  assert property (@(posedge tier_clk) disable iff (scan_mode !== 1'b0 || tier_core_rst_n !== 1'b1)
     !pop || head_valid)
     else $error("cmd_fifo: pop while empty");
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_pointer_rst_n)
+  assert property (@(posedge core_clk) disable iff (scan_mode !== 1'b0 || !core_rst_n || !core_pointer_rst_n)
     !push || (write_binary - read_binary_core) < FULL_COUNT)
     else $error("cmd_fifo: push while full");
 
-  assert property (@(posedge core_clk) disable iff (!core_pointer_rst_n)
+  assert property (@(posedge core_clk) disable iff (scan_mode !== 1'b0 || !core_pointer_rst_n)
     $countones(write_gray ^ $past(write_gray)) <= 1)
     else $error("cmd_fifo: write pointer moved more than one Gray step");
 
-  assert property (@(posedge tier_clk) disable iff (tier_core_rst_n !== 1'b1)
+  assert property (@(posedge tier_clk) disable iff (scan_mode !== 1'b0 || tier_core_rst_n !== 1'b1)
     $countones(read_gray ^ $past(read_gray)) <= 1)
     else $error("cmd_fifo: read pointer moved more than one Gray step");
 

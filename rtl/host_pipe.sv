@@ -12,6 +12,7 @@ module host_pipe #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_mode,  // read only by the checks, which hold in functional operation
   input  logic                    pointer_rst_n,
 
   // host request
@@ -365,28 +366,28 @@ module host_pipe #(
   end
 
   // checks
-  host_path_four_cycles: assert property (@(posedge clk) disable iff (!rst_n)
+  host_path_four_cycles: assert property (@(posedge clk) disable iff (scan_mode !== 1'b0 || !rst_n)
     !$past(host_req_valid && host_req_ready && !host_req_opcode[1], 4)
     || held_last
     || (fast_push && fast_push_data[62] && fast_push_data[60:45] == $past(host_req_tag, 4))
     || (slow_push && slow_push_data[62] && slow_push_data[60:45] == $past(host_req_tag, 4)));
 
-  no_freed_entry_routes: assert property (@(posedge clk) disable iff (!rst_n)
+  no_freed_entry_routes: assert property (@(posedge clk) disable iff (scan_mode !== 1'b0 || !rst_n)
     !(c3_access && match_hit) || entry_busy[match_entry]);
 
-  replay_keeps_entry: assert property (@(posedge clk) disable iff (!rst_n)
+  replay_keeps_entry: assert property (@(posedge clk) disable iff (scan_mode !== 1'b0 || !rst_n)
     !(c3_access && c3_replay) || (match_hit && match_entry == c3_entry && !held));
 
-  held_has_entry: assert property (@(posedge clk) disable iff (!rst_n)
+  held_has_entry: assert property (@(posedge clk) disable iff (scan_mode !== 1'b0 || !rst_n)
     !held || match_hit);
 
-  no_held_request_lost: assert property (@(posedge clk) disable iff (!rst_n)
+  no_held_request_lost: assert property (@(posedge clk) disable iff (scan_mode !== 1'b0 || !rst_n)
     !held || held_count < 5'(QUEUE_DEPTH) || held_pop);
 
-  ready_slot_exists: assert property (@(posedge clk) disable iff (!rst_n)
+  ready_slot_exists: assert property (@(posedge clk) disable iff (scan_mode !== 1'b0 || !rst_n)
     (!fast_push || fast_free_slots != '0) && (!slow_push || slow_free_slots != '0));
 
-  one_into_c1: assert property (@(posedge clk) disable iff (!rst_n)
+  one_into_c1: assert property (@(posedge clk) disable iff (scan_mode !== 1'b0 || !rst_n)
     !(held_pop && host_req_ready));
 
 endmodule

@@ -258,6 +258,7 @@ module pme_top #(
     .SWAP_ENTRIES (SWAP_ENTRIES),
     .ENTRY_BITS   (ENTRY_BITS)
   ) u_host_pipe (
+    .scan_mode            (scan_mode),
     .clk                  (core_clock),
     .rst_n                (core_reset_n),
     .pointer_rst_n        (core_pointer_reset_n),
@@ -322,6 +323,7 @@ module pme_top #(
   );
 
   cfg_regs u_cfg_regs (
+    .scan_mode      (scan_mode),
     .clk            (core_clock),
     .rst_n          (core_reset_n),
     .write_valid (config_valid),
@@ -356,6 +358,7 @@ module pme_top #(
     .SWAP_ENTRIES (SWAP_ENTRIES),
     .ENTRY_BITS   (ENTRY_BITS)
   ) u_match_table (
+    .scan_mode        (scan_mode),
     .clk              (core_clock),
     .rst_n            (core_reset_n),
     .scan_en     (scan_en),
@@ -391,6 +394,7 @@ module pme_top #(
     .SWAP_ENTRIES (SWAP_ENTRIES),
     .ENTRY_BITS   (ENTRY_BITS)
   ) u_replay_queue (
+    .scan_mode       (scan_mode),
     .clk             (core_clock),
     .rst_n           (core_reset_n),
     .scan_en     (scan_en),
@@ -420,6 +424,7 @@ module pme_top #(
     .SWAP_ENTRIES (SWAP_ENTRIES),
     .ENTRY_BITS   (ENTRY_BITS)
   ) u_swap_sched (
+    .scan_mode         (scan_mode),
     .clk               (core_clock),
     .rst_n             (core_reset_n),
     .enable            (enable),
@@ -585,6 +590,7 @@ module pme_top #(
   logic [255:0] s2f_row_data;
 
   cmd_fifo #(.DEPTH(16), .WIDTH(64)) u_ft_fifo (
+    .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .core_clk           (core_clock),
     .core_rst_n         (core_reset_n),
@@ -601,6 +607,7 @@ module pme_top #(
   );
 
   cmd_fifo #(.DEPTH(16), .WIDTH(64)) u_st_fifo (
+    .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .core_clk           (core_clock),
     .core_rst_n         (core_reset_n),
@@ -617,6 +624,7 @@ module pme_top #(
   );
 
   tier_port u_ft_port (
+    .scan_mode            (scan_mode),
     .clk                  (fast_clock),
     .rst_n                (fast_reset_n),
     .tier_core_rst_n      (core_reset_n_fast_step),
@@ -658,6 +666,7 @@ module pme_top #(
   );
 
   tier_port u_st_port (
+    .scan_mode            (scan_mode),
     .clk                  (slow_clock),
     .rst_n                (slow_reset_n),
     .tier_core_rst_n      (core_reset_n_slow_step),
@@ -700,6 +709,7 @@ module pme_top #(
 
   // fast to slow staging buffer, written by the fast port
   stage_buf u_stage_f2s (
+    .scan_mode    (scan_mode),
     .scan_en      (scan_en),
     .write_clk    (fast_clock),
     .write_rst_n  (f2s_write_reset_n),
@@ -722,6 +732,7 @@ module pme_top #(
 
   // slow to fast staging buffer, written by the slow port
   stage_buf u_stage_s2f (
+    .scan_mode    (scan_mode),
     .scan_en      (scan_en),
     .write_clk    (slow_clock),
     .write_rst_n  (s2f_write_reset_n),

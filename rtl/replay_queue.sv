@@ -10,6 +10,7 @@ module replay_queue #(
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    scan_en,
+  input  logic                    scan_mode,  // read only by the checks, which hold in functional operation
 
   // C2 compare of the line address
   input  logic [45:0]             compare_address,
@@ -140,10 +141,10 @@ module replay_queue #(
   end
 
   // checks
-  no_held_request_lost: assert property (@(posedge clk) disable iff (!rst_n)
+  no_held_request_lost: assert property (@(posedge clk) disable iff (scan_mode !== 1'b0 || !rst_n)
     !(push && count == (INDEX_BITS+1)'(DEPTH)));
 
-  release_from_held: assert property (@(posedge clk) disable iff (!rst_n)
+  release_from_held: assert property (@(posedge clk) disable iff (scan_mode !== 1'b0 || !rst_n)
     !pop || (valid[head] && !transit[head]));
 
 endmodule

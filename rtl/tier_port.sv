@@ -19,6 +19,7 @@ module tier_port #(
   input  logic         tier_core_rst_n,
   input  logic         other_tier_rst_n,
   input  logic         scan_en,
+  input  logic         scan_mode,  // read only by the checks, which hold in functional operation
 
   // controller commands
   output logic         cmd_valid,
@@ -638,11 +639,11 @@ module tier_port #(
                       && accepted == done_lines[6:0];
 
   // checks
-  assert property (@(posedge clk) disable iff (running !== 1'b1 || !rst_n)
+  assert property (@(posedge clk) disable iff (scan_mode !== 1'b0 || running !== 1'b1 || !rst_n)
     !grant_write || reads_left != launched)
     else $error("tier_port: write launched before its own read left the FIFO");
 
-  assert property (@(posedge clk) disable iff (running !== 1'b1 || !rst_n)
+  assert property (@(posedge clk) disable iff (scan_mode !== 1'b0 || running !== 1'b1 || !rst_n)
     state != STATE_CLEAR || (accepted == done_lines[6:0] && !engine_pending))
     else $error("tier_port: abort cleared with an accepted write unfinished");
 
@@ -652,28 +653,28 @@ module tier_port #(
   assign beat_distance = accepted - beat_row[7:1];
   assign beat_owed = beat_full && beat_distance != 7'd0 && beat_distance <= 7'(WRITES_AHEAD);
 
-  assert property (@(posedge clk) disable iff (running !== 1'b1 || !rst_n)
+  assert property (@(posedge clk) disable iff (scan_mode !== 1'b0 || running !== 1'b1 || !rst_n)
     !$past(beat_owed && !beat_accept && running) || beat_full)
     else $error("tier_port: beat of an accepted write dropped");
 
-  assert property (@(posedge clk) disable iff (running !== 1'b1 || !rst_n || core_running !== 1'b1)
+  assert property (@(posedge clk) disable iff (scan_mode !== 1'b0 || running !== 1'b1 || !rst_n || core_running !== 1'b1)
     !$past(wr_valid && !wr_ready && running && rst_n && core_running) || (wr_valid && wr_data == $past(wr_data)))
     else $error("tier_port: write beat withdrawn or changed");
 
-  assert property (@(posedge clk) disable iff (running !== 1'b1 || !rst_n || core_running !== 1'b1)
+  assert property (@(posedge clk) disable iff (scan_mode !== 1'b0 || running !== 1'b1 || !rst_n || core_running !== 1'b1)
     !$past(cmd_valid && !cmd_ready && running && rst_n && core_running)
     || (cmd_valid && {cmd_addr, cmd_write, cmd_host, cmd_tag} == $past({cmd_addr, cmd_write, cmd_host, cmd_tag})))
     else $error("tier_port: command withdrawn or changed");
 
-  assert property (@(posedge clk) disable iff (running !== 1'b1 || !rst_n)
+  assert property (@(posedge clk) disable iff (scan_mode !== 1'b0 || running !== 1'b1 || !rst_n)
     !rd_valid || owed != '0)
     else $error("tier_port: read return with no read owed");
 
-  assert property (@(posedge clk) disable iff (running !== 1'b1 || !rst_n)
+  assert property (@(posedge clk) disable iff (scan_mode !== 1'b0 || running !== 1'b1 || !rst_n)
     !engine_read_accept || owed <= 9'd508)
     else $error("tier_port: owed read count overflow");
 
-  assert property (@(posedge clk) disable iff (running !== 1'b1 || !rst_n)
+  assert property (@(posedge clk) disable iff (scan_mode !== 1'b0 || running !== 1'b1 || !rst_n)
     !abort_ack || $past(abort_ack) || (launched[6:0] == done_lines[6:0] && written_gray == '0))
     else $error("tier_port: acknowledged with writes outstanding");
 
