@@ -28,13 +28,16 @@ set_false_path -hold -from [get_cells {u_core_reset_core.stage2* u_fast_reset_fa
 # scan_clk clocks the nine reset synchronizers only in the test modes, where scan_mode holds their
 # outputs at 1 (the *_step stages after them have no such OR and keep their checks).
 # From a last stage it then reaches only the next register of its chain, whose scan input keeps its
-# hold check. The data and enable pins that the synchronizer's output reaches have no such path in
-# any mode, and repair otherwise pads the reset nets for it.
+# hold check. The registers' data pins and the clock gates' enable pins that the synchronizer's
+# output reaches have no such path in any mode, and repair otherwise pads the reset nets for it. The
+# list names those pins alone (ENA only on the clock gates), since a pin that is no endpoint makes the
+# exception warn (STA-1551).
 set_false_path -hold -from [get_clocks scan_clk] \
   -through [get_pins -of_objects [get_cells {u_core_reset_core.stage2* u_fast_reset_core.stage2* u_slow_reset_core.stage2*
     u_core_reset_fast.stage2* u_fast_reset_fast.stage2* u_slow_reset_fast.stage2* u_core_reset_slow.stage2*
     u_fast_reset_slow.stage2* u_slow_reset_slow.stage2*}] -filter "direction == output"] \
-  -to [get_pins -hierarchical {*/D */ENA}]
+  -to [concat [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"] \
+    [get_pins -hierarchical */ENA]]
 
 # The take pointer of each tier port's command slots and its written-line count see the port's reset
 # as it falls, and they must stop counting a handshake before the pins stop showing it

@@ -10,19 +10,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures {}
 
-# The constraints must read without a warning: a name that matches nothing is one. STA-1551 is
-# printed, not failed: it says that some pins of a list that matched are reached by no path of that
-# exception (the scan clock's false hold through the reset synchronizers lists every D and ENA pin),
-# which is a list wider than the paths, not a wrong name.
+# The constraints must read without a warning: a name that matches nothing is one, and so is a pin
+# of an exception's list that is no timing endpoint (STA-1551), where the exception does nothing.
 set sdc_log $::env(RESULTS_DIR)/check_place_sdc.log
 log_begin $sdc_log
 read_sdc $::env(SDC_FILE)
 log_end
 set file [open $sdc_log]
 foreach line [split [read $file] "\n"] {
-  if {[string match {*STA-1551*} $line]} {
-    puts "flow-ci: NOTE constraints: $line"
-  } elseif {[string match -nocase *warning* $line] || [string match -nocase *error* $line]} {
+  if {[string match -nocase *warning* $line] || [string match -nocase *error* $line]} {
     lappend failures "constraints: $line"
   }
 }

@@ -191,14 +191,16 @@ flow-ci-cases: place
 	$(ORFS) run RUN_SCRIPT=$(abspath tests/cases/flow_ci_supply_open.tcl) RUN_LOG_NAME_STEM=case_supply_damage
 	-$(ORFS) run RUN_SCRIPT=$(abspath flow/check_place.tcl) RUN_LOG_NAME_STEM=case_unmatched SDC_FILE=$(abspath tests/cases/flow_ci_unmatched.sdc)
 	-$(ORFS) run RUN_SCRIPT=$(abspath flow/check_place.tcl) RUN_LOG_NAME_STEM=case_unconstrained SDC_FILE=$(abspath tests/cases/flow_ci_unconstrained.sdc)
+	-$(ORFS) run RUN_SCRIPT=$(abspath flow/check_place.tcl) RUN_LOG_NAME_STEM=case_not_endpoint SDC_FILE=$(abspath tests/cases/flow_ci_not_endpoint.sdc)
 	-$(ORFS) run RUN_SCRIPT=$(abspath flow/check_place.tcl) RUN_LOG_NAME_STEM=case_macro_overlap PLACED_DB=$(abspath $(FLOW_RESULTS))/case_macro_overlap.odb
 	-$(ORFS) run RUN_SCRIPT=$(abspath flow/check_place.tcl) RUN_LOG_NAME_STEM=case_supply_open PLACED_DB=$(abspath $(FLOW_RESULTS))/case_supply_open.odb
 	grep -q '^flow-ci: FAIL constraints: .*no_such_register' $(FLOW_LOGS)/case_unmatched.log
 	grep -q '^flow-ci: FAIL unconstrained endpoints' $(FLOW_LOGS)/case_unconstrained.log
+	grep -q '^flow-ci: FAIL constraints: .*STA-1551' $(FLOW_LOGS)/case_not_endpoint.log
 	grep -q '^flow-ci: FAIL macros .* overlap' $(FLOW_LOGS)/case_macro_overlap.log
 	grep -q '^flow-ci: FAIL supply pin .*/VDD is not connected' $(FLOW_LOGS)/case_supply_open.log
 	! grep -q '^flow-ci: all placement checks passed' $(FLOW_LOGS)/case_*.log
-	@echo "flow-ci cases: 4 passed, 0 failed"
+	@echo "flow-ci cases: 5 passed, 0 failed"
 
 # Equivalence of the netlist of global placement, scan chains included, with the RTL
 .PHONY: equiv equiv-cases check-floorplan check-floorplan-cases
