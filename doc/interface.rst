@@ -30,7 +30,7 @@ Clocks and resets
 
 The three functional clocks are asynchronous to each other. Every clock must run while its reset is asserted, for at least 16 of its cycles.
 
-Each reset (``core_rst_n``, ``ft_rst_n``, ``st_rst_n``) is active low. It is asserted asynchronously at the pin and released synchronously inside the block. Core acts again from about the third rising edge of its clock after the pin rises, and a tier port from about the fifth, because the port takes its own reset through a second pair of stages. A reset of one domain is also seen by the other two domains, two or three of their cycles after its pin falls and four or five after it rises. The outcome of each reset is given under `Resets`_.
+Each reset (``core_rst_n``, ``ft_rst_n``, ``st_rst_n``) is active low. It is asserted asynchronously at the pin and released synchronously inside the block. After ``core_rst_n`` rises, ``host_req_ready`` is first 1 at the fifth rising edge of ``core_clk``. After a tier's pin rises, its port offers no command before the fifth rising edge of its clock, because the port takes its own reset through a second pair of stages. From that edge it can offer a host command kept in its two command slots through the reset, and from the sixth a command from its command FIFO. A pin that rises less than the synchronizer's recovery time before an edge may be taken only at the next edge, which adds one edge to each of these counts. A reset of one domain is also seen by the other two domains, two or three of their cycles after its pin falls and four or five after it rises. The outcome of each reset is given under `Resets`_.
 
 Ports
 =====
@@ -107,7 +107,7 @@ Remap update (core_clk)
    * - ``remap_started``
      - out
      - 7
-     - lines whose first read was issued (0 to 64)
+     - lines whose first read was decided (0 to 64)
 
 The outputs hold their values while ``remap_valid`` is 1 and ``remap_ready`` is 0.
 
@@ -257,7 +257,7 @@ A request is forwarded as one command with ``*_cmd_host`` = 1, the host's tag, `
 
 An entry matches a request that was taken in the cycle of the entry's remap handshake or earlier. It does not match a request taken after that cycle, because the user has by then changed its own mapping.
 
-A request that is not held reaches its tier's command FIFO four core cycles after its handshake. It leaves the block through ``*_cmd_*`` once the FIFO's older commands have left and the crossing into the tier clock has passed (about three tier cycles).
+A request that is not held reaches its tier's command FIFO four core cycles after its handshake. It leaves the block through ``*_cmd_*`` once the FIFO's older commands have left and the write has crossed into the tier clock. If the FIFO was empty and the port has no other command to offer, the command is offered (``*_cmd_valid`` at 1) at the fifth tier edge after the FIFO write at the latest.
 
 Held requests
 -------------
@@ -274,7 +274,9 @@ Requests to one line address reach the tiers in the order in which they were tak
 Flow control
 ------------
 
-``host_req_ready`` is 0 while core is in reset, and in the cycles in which the block could not take any request without overflowing a command FIFO or the held-request queue (each request taken may go to either tier or be held), in a cycle in which a held request is released, while a dropped push waits to be reported and the descriptor queue is full (see `Remap update`_), and, while a swap has a command waiting for a tier, from the cycle after that command was refused a free slot until it is given one (under saturating host traffic, about five cycles at a time). It does not otherwise depend on the kind of request offered. A request that has been taken is never lost.
+Each tier's command FIFO holds 16 commands, host and engine commands alike.
+
+``host_req_ready`` is 0 from the fall of ``core_rst_n`` until it first rises after the reset (`Clocks and resets`_). It is also 0 in the cycles in which the block could not take any request without overflowing a command FIFO, the held-request queue, or the descriptor queue together with its drop register (each request taken may go to either tier or be held, and each descriptor push taken counts until it has entered the queue or the drop register, see `Remap update`_), in a cycle in which a held request is released, and, while a swap has a command waiting for a tier, from the second cycle after that command was refused a free slot until the cycle after it is given one (under saturating host traffic, about five cycles at a time). In every other cycle ``host_req_ready`` is 1, whatever request is offered. A request that has been taken is never lost.
 
 Swaps
 =====
@@ -282,25 +284,27 @@ Swaps
 Descriptors
 -----------
 
-A descriptor {slow page S, fast page F} is pushed by a write to DESC_PUSH. The descriptor queue holds 128 descriptors. A push into a full queue is dropped and reported at once with status DROPPED. A user who keeps at most 128 descriptors awaiting their remap update never has a push dropped.
+A descriptor {slow page S, fast page F} is pushed by a write to DESC_PUSH. The descriptor queue holds 128 descriptors. A push into a full queue is dropped and reported with status DROPPED. If no other update is offered or waiting, that update is offered (``remap_valid`` at 1) at the sixth core edge after the push's handshake. A user who keeps at most 128 descriptors awaiting their remap update never has a push dropped.
 
-While ENABLE is 1 and an entry is free, the head of the queue is taken:
+While ENABLE is 1, the head of the queue is handled as follows:
 
-- If bit 39 of S is not 1 or bit 39 of F is not 0, the descriptor is reported REJECTED with ``remap_lines`` = 0 and ``remap_started`` = 0, and takes no entry.
+- If bit 39 of S is not 1 or bit 39 of F is not 0, the descriptor is reported REJECTED with ``remap_lines`` = 0 and ``remap_started`` = 0, and takes no entry. This does not wait for a free entry.
 - If S or F equals the slow or fast page of a live entry, the descriptor waits at the head of the queue until that entry is freed.
-- Otherwise it starts in a free entry with all its lines untouched.
+- Otherwise it waits for a free entry and starts there with all its lines untouched.
 
 Descriptors start in queue order.
+
+In an idle block (no swap live, no host request left in the block and no abort running) with ENABLE at 1, the engine read of line 0 of a descriptor pushed into the empty queue is offered at each tier port within 20 ns of the push's handshake. In an idle block in which a descriptor waits at the head of the queue, that read is offered within 20 ns of the handshake of the CONTROL write that sets ENABLE.
 
 Tier commands of a swap
 -----------------------
 
-Swaps are worked in the order in which they started. For each swap the engine sends to each tier the reads of that tier's page, line 0 to 63 in order, and writes to each tier the other tier's data, line by line:
+Swaps are worked in the order in which they started. On each tier, every read of a swap comes before any read of a swap started later, and every write likewise. For each swap the engine sends to each tier the reads of that tier's page, line 0 to 63 in order, and writes to each tier the other tier's data, line by line:
 
 - ``ft``: engine reads of F:0 to F:63, and engine writes of F:L with the data read from S:L.
 - ``st``: engine reads of S:0 to S:63, and engine writes of S:L with the data read from F:L.
 
-The write of a line on a tier is issued only after that tier's own read of the same line has been issued. Each engine write sends the line as two beats on ``*_wr_data``, low half (bytes 0 to 31) first. A line is committed once both of its writes have been taken, command and both beats. The engine never writes a line that it has not read in the same swap.
+The write of a line on a tier is issued only after that tier's own read of the same line has been issued. Each engine write sends the line as two beats on ``*_wr_data``, low half (bytes 0 to 31) first. A line is committed once both of its writes have been taken, command and both beats, and core has seen both in the tiers' written-line counts. The engine never writes a line that it has not read in the same swap.
 
 Line L is in transit from the cycle in which its first read is decided in core until it is committed. Host requests to the swap's pages see the line states above, so that:
 
@@ -323,7 +327,7 @@ Every push gets exactly one remap update: DONE, REJECTED, ABORTED or DROPPED. Re
 Resets
 ======
 
-Each reset asserted alone, in the middle of traffic, has the outcome below. Every reset aborts every live swap that has not committed all 64 lines. A swap whose lines are all committed is reported DONE, even if its update has not been taken when the reset comes (a tier reset) and still waits for its held requests. Swaps that were in the queue and had not started are not affected by a tier reset.
+Each reset asserted alone, in the middle of traffic, has the outcome below. Every reset aborts every live swap that has not committed all 64 lines. A swap whose lines are all committed is reported DONE, even if its update has not been taken when the reset comes (a tier reset) and still waits for its held requests. A line whose last write was taken less than ten core cycles before a tier's reset pin falls may be counted as committed or not, so a swap that finished in that time may be reported DONE or ABORTED. Swaps that were in the queue and had not started are not affected by a tier reset.
 
 .. list-table::
    :header-rows: 1
@@ -331,11 +335,15 @@ Each reset asserted alone, in the middle of traffic, has the outcome below. Ever
    * - Reset
      - Outcome
    * - ``ft_rst_n`` or ``st_rst_n``
-     - The tier's controller is taken to be reset too, so that tier's memory contents are lost. Every live swap is reported ABORTED, with ``remap_lines`` = its committed lines and ``remap_started`` = the lines whose first read was issued. On the tier that was not reset, lines below ``remap_lines`` hold the swapped data, lines from ``remap_started`` on hold their old data, and lines between are undefined. Host commands already taken are kept and reach the reset tier's controller after its reset ends; ``host_req_ready`` follows FIFO space alone during a tier reset. Held requests of an aborted swap are routed by their line's committed bit: committed lines to the new location, all others to the old location. Engine commands of the aborted swaps that have not left the block are dropped. A tier port that is not in reset first completes a command it has offered and both beats of every engine write whose command was taken (so a running controller is never left short of a beat), and discards the read returns still owed to it. Swaps then resume with the next descriptor in the queue, after both tier ports have acknowledged the abort.
-   * - ``core_rst_n``
-     - The descriptor queue, the live swaps, the held requests, the remap update waiting and every command not yet taken by a controller are dropped. No report is given for them, and the pages of live swaps are undefined. Each tier port completes a command it has offered and both beats of every engine write whose command was taken, and then issues nothing until core is out of reset. ``host_req_ready`` and ``remap_valid`` are 0 during the reset. They fall with the pin, not with a clock edge, and are 0 at every core edge that comes 1.0 ns or more after the pin falls.
+     - The tier's controller is taken to be reset too, so that tier's memory contents are lost. Every aborted swap is reported ABORTED, with ``remap_lines`` = its committed lines and ``remap_started`` = the lines whose first read was decided in core. That count includes reads that were dropped inside the block at the abort, so it can exceed the swap's reads taken at either tier port, but by at most 18 at one of them. The ABORTED updates do not wait for the reset to end and can be offered while the reset tier is still in reset. On the tier that was not reset, lines below ``remap_lines`` hold the swapped data, lines from ``remap_started`` on hold their old data, and lines between are undefined.
 
-During its own reset a tier port offers no command and no write data, and ignores ``*_rd_*``. Its ``*_cmd_valid`` and ``*_wr_valid`` fall with its reset pin, not with a clock edge, and are 0 at every tier edge that comes 400 ps (fast tier) or 300 ps (slow tier) or more after the pin falls. During the core reset neither tier port offers a new command at the fourth tier edge after ``core_rst_n`` falls or later, and none at a tier edge that comes four tier periods or more after the pin falls.
+       Host commands already taken are kept and reach the reset tier's controller after its reset ends; ``host_req_ready`` follows FIFO space alone during a tier reset. Held requests of an aborted swap are routed by their line's committed bit: committed lines to the new location, all others to the old location. Engine commands of the aborted swaps that have not left the block are dropped. The port that is not reset learns of the reset through synchronizers, so it can still offer an engine command of an aborted swap for the first time up to ten tier cycles after the pin falls. A tier port that is not in reset first completes a command it has offered and both beats of every engine write whose command was taken (so a running controller is never left short of a beat), and discards the read returns still owed to it. Swaps then resume with the next descriptor in the queue, after both tier ports have acknowledged the abort.
+   * - ``core_rst_n``
+     - The descriptor queue, the live swaps, the held requests, the remap update waiting and every command not yet taken by a controller are dropped. No report is given for them, and the pages of live swaps are undefined. Each tier port completes a command it has offered and both beats of every engine write whose command was taken, and then issues nothing until core is out of reset. Each tier port also discards the read returns still owed by its controller, which a running controller can return after the core reset ends. ``host_req_ready`` and ``remap_valid`` are 0 during the reset. They fall with the pin, not with a clock edge, and are 0 at every core edge that comes 1.0 ns or more after the pin falls.
+
+A host command that a tier port offers from before a core reset is dropped if that tier's reset falls before the controller takes it and before ``core_rst_n`` rises. If the tier's reset falls four tier cycles or more after ``core_rst_n`` rises, the command is kept as in the tier row, and in between it may be either.
+
+During its own reset a tier port offers no command and no write data, and ignores ``*_rd_*``. Its ``*_cmd_valid`` and ``*_wr_valid`` fall with its reset pin, not with a clock edge, and are 0 at every tier edge that comes 400 ps (fast tier) or 300 ps (slow tier) or more after the pin falls. During the core reset neither tier port offers a new command at the fourth tier edge after ``core_rst_n`` falls or later (the fifth if the pin falls close before an edge), and none at a tier edge that comes four tier periods or more after the pin falls.
 
 The first tier edge after a tier's reset pin falls can still show a command or a write beat offered, because the valid outputs take up to 400 ps (300 ps) to fall. Both sides count a command or a beat as handed over at an edge at which its valid and its ready are both 1 at the pins. The block makes that count in one register for commands (the take pointer of the port's two command slots) and one for beats (the written-line count that core reads). Of the port's registers that keep their value through the reset, these two are the only ones that see it as it falls. The port's other registers are cleared at a clock edge of its own, two edges after the pin, and the command FIFO's pointers and the slots change only at such edges, so a reset that falls anywhere in a tier cycle leaves them in agreement.
 
