@@ -18,7 +18,7 @@ Transaction layer
 
 The transaction layer keeps the mapping from the host's pages to the physical pages. It must switch the mapping of a swapped page pair in the cycle of the remap handshake: requests taken after that cycle are not remapped by the engine, and requests taken up to that cycle are. A DONE update means both pages have been swapped in full.
 
-An ABORTED update means the swap stopped part way. Lines below ``remap_lines`` are swapped, lines from ``remap_started`` on are as they were (on a tier that was not reset), and lines between are undefined. Software decides what to do with such a pair, for example to push the descriptor again once the reset tier is back, after restoring the undefined lines.
+An ABORTED update means the swap stopped part way, or finished less than ten core cycles before a tier reset (interface document, Resets). Lines below ``remap_lines`` are swapped, lines from ``remap_started`` on are as they were (on a tier that was not reset), and lines between are undefined. Software decides what to do with such a pair, for example to push the descriptor again once the reset tier is back, after restoring the undefined lines.
 
 Every descriptor pushed gets exactly one remap update. Software that keeps at most 128 descriptors waiting for their update never has a push dropped. A DROPPED update reports one that was.
 
@@ -58,7 +58,7 @@ The block has three functional clocks, asynchronous to each other, and a scan cl
      - 10 ps
      - every register, while ``scan_mode`` is 1
 
-Each reset (``core_rst_n``, ``ft_rst_n``, ``st_rst_n``) is active low and belongs to the domain of the same name. It can be asserted at any time, because it clears the block's reset synchronizers directly. Its release is synchronized inside the block in each of the three domains, so the top can release it at any time too, and the domain acts again from about the third rising edge of its clock after the pin rises. Every clock must keep running while its reset is asserted, for at least 16 of its cycles. What each reset does to the other domains and to live swaps is specified in the interface document.
+Each reset (``core_rst_n``, ``ft_rst_n``, ``st_rst_n``) is active low and belongs to the domain of the same name. It can be asserted at any time, because it clears the block's reset synchronizers directly. Its release is synchronized inside the block in each of the three domains, so the top can release it at any time too. The edges at which each domain acts again after the pin rises are given in the interface document (Clocks and resets). Every clock must keep running while its reset is asserted, for at least 16 of its cycles. What each reset does to the other domains and to live swaps is specified in the interface document.
 
 The resets have no port budget. The SDCs bound each of them by 1.0 ns from its pin to the registers, with the clock trees left out, and check no hold on them.
 
