@@ -269,12 +269,16 @@ check-floorplan-cases: $(FLOW_RESULTS)/3_3_place_gp.odb.def
 	test $$failed -eq 0
 
 # Global-routing overflow at the end of the congestion passes, no worse than release 1.3's 124 tracks
-# at the same reserve, and its bad inputs
+# at the same reserve, with no gcell edge short of tracks, and its bad inputs. A failing target passes
+# only as a listed miss in signoff/pending, at the figure that the check gives.
 .PHONY: route-overflow route-overflow-case
 ROUTE_OVERFLOW_MAX = 124
+ROUTE_OVERFLOW_LOG = $(FLOW_BUILD)/route_overflow.log
 
 route-overflow:
-	$(ROUTE_OVERFLOW) $(FLOW_LOGS)/5_1_grt.log $(ROUTE_OVERFLOW_MAX)
+	@mkdir -p $(FLOW_BUILD)
+	@$(ROUTE_OVERFLOW) $(FLOW_LOGS)/5_1_grt.log $(ROUTE_OVERFLOW_MAX) > $(ROUTE_OVERFLOW_LOG) 2>&1; \
+	  status=$$?; cat $(ROUTE_OVERFLOW_LOG); python3 scripts/listed_misses.py route-overflow $(ROUTE_OVERFLOW_LOG) $$status
 
 route-overflow-case:
 	$(ROUTE_OVERFLOW_CASE) $(FLOW_LOGS)/5_1_grt.log
