@@ -54,6 +54,7 @@ package bench_pkg;
   int waiting_writes     [2];
   int orphan_lines       [2];
   bit half_beat          [2];
+  bit engine_waiting     [2];
 
   function automatic void controller_defaults();
     for (int tier = 0; tier < 2; tier++) begin

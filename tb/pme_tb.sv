@@ -504,6 +504,7 @@ module pme_tb;
       waiting_writes[tier] = 0;
       orphan_lines[tier] = 0;
       half_beat[tier] = 0;
+      engine_waiting[tier] = 0;
     end
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";

@@ -192,6 +192,7 @@ module tier_ctrl #(
     waiting_writes[TIER] = write_orders.size();
     orphan_lines[TIER] = lines_in.size();
     half_beat[TIER] = have_low;
+    engine_waiting[TIER] = last_valid && !last_taken && !last_host;
   end
 
   task automatic sample_command();
