@@ -15,6 +15,9 @@ package pme_test_pkg;
   // capture, where only the sequencer's hold of host_req_ready opens a slot
   localparam int SCAN_STREAM_BOUND = 450;
 
+  // the first engine read of a swap at each tier, from its push
+  localparam int FIRST_READ_BOUND = 100;
+
   `define WAIT_UNTIL(condition, cycles, what) \
     begin \
       int waited = 0; \
@@ -281,17 +284,59 @@ package pme_test_pkg;
       end
     endtask
 
-    // write both pages, swap them under light traffic and read them back
-    task checked_swap(string why);
+    // Wait for a swap to read on both tiers and to be reported, each within
+    // its bound of the push. A swap that misses either is reported with what
+    // was missing, and all three resets then clear the block.
+    task bounded_swap(int id, int bound, string why, output bit hung);
+      int waited = 0;
+      string missing = "";
+      while (waited < FIRST_READ_BOUND && (model.swaps[id].reads_taken[0] == 0 || model.swaps[id].reads_taken[1] == 0)) begin
+        @(core_tick);
+        waited++;
+      end
+      for (int tier = 0; tier < 2; tier++)
+        if (model.swaps[id].reads_taken[tier] == 0 && missing == "")
+          missing = $sformatf("no %s engine read of swap %0d within %0d core cycles of its push", tier == 1 ? "st" : "ft",
+                              id, FIRST_READ_BOUND);
+      while (missing == "" && waited < bound && !model.swaps[id].reported) begin
+        @(core_tick);
+        waited++;
+      end
+      if (missing == "" && !model.swaps[id].reported)
+        missing = $sformatf("swap %0d not reported within %0d core cycles of its push: reads %0d/%0d, writes done %0d/%0d",
+                            id, bound, model.swaps[id].reads_taken[0], model.swaps[id].reads_taken[1],
+                            model.swaps[id].writes_done[0], model.swaps[id].writes_done[1]);
+      hung = missing != "";
+      if (hung) begin
+        model.fail(model.swaps[id].reads_taken[0] == 0 ? "ft_cmd" : model.swaps[id].reads_taken[1] == 0 ? "st_cmd" : "remap",
+                   {why, ": ", missing});
+        model.dump_outstanding();
+        reset_everything();
+      end
+    endtask
+
+    // Write both pages, swap them under light traffic and read them back. With
+    // a bound, the swap must also start on both tiers and be reported in time.
+    task checked_swap(string why, int bound = 0);
       bit [39:0] slow;
       bit [39:0] fast;
       int id;
       int checked;
+      bit hung;
       pick_pair(slow, fast);
       fill(model.logical_page(slow));
       fill(model.logical_page(fast));
       traffic_pct = 30;
       push_swap(slow, fast, id);
+      if (bound > 0) begin
+        bounded_swap(id, bound, why, hung);
+        if (hung)
+          return;
+        $display("[%0.3f ns] %s: swap %0d first reads after %0.3f/%0.3f ns, reported after %0.3f ns", $realtime, why,
+                 id, model.swaps[id].first_read_ns[0] - model.swaps[id].push_ns,
+                 model.swaps[id].first_read_ns[1] - model.swaps[id].push_ns,
+                 model.swaps[id].report_ns - model.swaps[id].push_ns);
+      end
       wait_report(id);
       model.check(model.swaps[id].status == DONE, "remap", $sformatf("%s: swap %0d not DONE", why, id));
       drain();
@@ -617,6 +662,86 @@ package pme_test_pkg;
       checked_swap("after the core reset with a full FIFO");
     endtask
 
+    // the stalled controller still holds its engine command or owed beat
+    function void check_stalled(int tier, bit owe_beat, string when);
+      string port = tier == 1 ? "st" : "ft";
+      if (owe_beat)
+        model.check(half_beat[tier] && waiting_writes[tier] > 0, {port, "_wr"},
+                    {"no engine write waiting for its high beat ", when});
+      else
+        model.check(engine_waiting[tier], {port, "_cmd"}, {"no engine command offered and waiting ", when});
+    endfunction
+
+    // (d) A tier reset aborts a swap while the other tier's controller holds
+    // cmd_ready at 0 with an engine command offered, or wr_ready at 0 with the
+    // high beat of an engine write owed, so that the other port stays in its
+    // drain. A core reset alone then ends that abort request, and core raises
+    // the next one with the other epoch while the port still drains. With
+    // overlap set, the core pin falls 11.2 to 12.8 ns after the tier pin held
+    // for 40 tier cycles, by when the other port has taken the abort, and
+    // rises inside the tier reset. The stall ends 50 core cycles after the
+    // last reset, and the next swap must run on both tiers.
+    task reset_core_in_drain(int reset_tier, bit owe_beat, bit overlap);
+      int stalled = 1 - reset_tier;
+      string ready = owe_beat ? "wr_ready" : "cmd_ready";
+      string name;
+      int first;
+      bit [39:0] slow;
+      bit [39:0] fast;
+      name = $sformatf("the core reset during the %s abort with %s_%s held at 0", reset_tier == 1 ? "st" : "ft",
+                       stalled == 1 ? "st" : "ft", ready);
+      ideal_controllers();
+      traffic_pct = 0;
+
+      // The command epoch turns over at every abort and restarts at each core
+      // reset. We reset core first, so that the tier reset's abort carries
+      // another epoch than the one that the next core reset raises.
+      drain();
+      reset_domain(0, 20);
+      wait_core(40);
+      set_enable(1);
+
+      pick_pair(slow, fast);
+      push_swap(slow, fast, first);
+      if (owe_beat) begin
+        `WAIT_UNTIL(model.swaps[first].writes_taken[stalled] >= 4, 4000, "four engine writes on the stalled tier")
+        wr_stop_after_low[stalled] = 1;
+        `WAIT_UNTIL(half_beat[stalled], 4000, "a controller holding the low beat of a write")
+      end else begin
+        `WAIT_UNTIL(model.swaps[first].reads_taken[stalled] >= 8, 4000, "eight engine reads on the stalled tier")
+        cmd_force_low[stalled] = 1;
+      end
+      wait_core(30);
+      check_stalled(stalled, owe_beat, "at the tier reset");
+
+      if (overlap) begin
+        fork
+          reset_domain(reset_tier + 1, 40);
+          begin
+            wait (reset_tier == 1 ? st_reset_pin : ft_reset_pin);
+            #(11.0);
+            reset_domain(0, 16 + $urandom_range(10));
+            model.check(reset_tier == 1 ? st_reset_pin : ft_reset_pin, "test", "the core reset ended after the tier reset");
+          end
+        join
+      end else begin
+        reset_domain(reset_tier + 1, 16);
+        #(1.0 + 0.1 * $urandom_range(390));
+        model.check(model.swaps[first].reported && model.swaps[first].status == ABORTED, "remap",
+                    $sformatf("swap %0d not reported ABORTED before the core reset", first));
+        check_stalled(stalled, owe_beat, "at the core reset");
+        reset_domain(0, 16 + $urandom_range(10));
+      end
+      wait_core(50);
+      check_stalled(stalled, owe_beat, "50 cycles after the resets");
+      cmd_force_low[stalled] = 0;
+      wr_stop_after_low[stalled] = 0;
+      drain();
+      check_controllers_quiet({"after ", name});
+      set_enable(1);
+      checked_swap({"after ", name}, STREAM_BOUND);
+    endtask
+
     task test_reset(int domain);
       set_enable(1);
       reset_mid_traffic(domain);
@@ -624,9 +749,13 @@ package pme_test_pkg;
         set_enable(1);
         reset_owed_beat(0);
         reset_core_fifo();
+        reset_core_in_drain(0, 0, 1);
+        reset_core_in_drain(1, 1, 1);
       end else begin
         reset_owed_beat(domain);
         reset_held_write(domain);
+        reset_core_in_drain(domain - 1, 0, 0);
+        reset_core_in_drain(domain - 1, 1, 0);
       end
     endtask
 
