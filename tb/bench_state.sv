@@ -9,6 +9,7 @@ package bench_state_pkg;
   event ft_tick;
   event st_tick;
   event scan_fall;
+  realtime scan_fall_ns;
 
   // reset pins, 1 while asserted
   event reset_change;

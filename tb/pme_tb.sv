@@ -87,8 +87,10 @@ module pme_tb;
     end
   end
 
-  always @(negedge scan_clk)
+  always @(negedge scan_clk) begin
+    scan_fall_ns = $realtime;
     -> scan_fall;
+  end
 
   // ---------------------------------------------------------------
   // design

@@ -159,6 +159,16 @@ package pme_test_pkg;
       endcase
     endtask
 
+    // Returns 1 ns after a falling edge of scan_clk, which then stays low for 4 ns. In the simulator
+    // an event waited on from a class can end the wait at once for a trigger made before it, so the
+    // wait goes on until the edge is the one just made.
+    task scan_clock_low();
+      do
+        @(scan_fall);
+      while ($realtime != scan_fall_ns);
+      #(1.0);
+    endtask
+
     // Assert one reset away from its clock edges, at the given fraction of the
     // cycle or at a random one; an access may be offered from the first cycle
     // after it ends. With ready_high or remap_high set, the pin falls only in a
@@ -1335,8 +1345,7 @@ package pme_test_pkg;
     task enter_scan();
       clocks_stopped = 1;
       #(20.0);
-      @(scan_fall);
-      #(1.0);
+      scan_clock_low();
       core_period = 10.0;
       tier_period[0] = 10.0;
       tier_period[1] = 10.0;
