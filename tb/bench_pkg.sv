@@ -14,6 +14,11 @@ package bench_pkg;
   // checks start once the first reset has acted
   bit armed;
 
+  // In scan shift the design's outputs are arbitrary, so the bench neither checks nor executes
+  // them. Its own inputs hold their values, or change at random with shift_random.
+  bit shifting;
+  bit shift_random;
+
   // print every transfer (+trace)
   bit trace;
 
@@ -54,6 +59,8 @@ package bench_pkg;
   int waiting_writes     [2];
   int orphan_lines       [2];
   bit half_beat          [2];
+  bit command_waiting    [2];
+  bit beat_waiting       [2];
 
   function automatic void controller_defaults();
     for (int tier = 0; tier < 2; tier++) begin

@@ -17,9 +17,10 @@ package bench_state_pkg;
   bit ft_reset_pin;
   bit st_reset_pin;
 
-  // scan capture: functional clocks stopped, then scan_mode raised by scan_change
+  // scan control: functional clocks stopped, then scan_mode and scan_en follow their pins at scan_change
   bit   clocks_stopped;
   bit   scan_mode_pin;
+  bit   scan_enable_pin;
   event scan_change;
 
   // host requests waiting to be offered
@@ -75,6 +76,7 @@ package bench_state_pkg;
   function automatic void host_defaults();
     clocks_stopped = 0;
     scan_mode_pin = 0;
+    scan_enable_pin = 0;
     core_reset_pin = 1;
     ft_reset_pin = 1;
     st_reset_pin = 1;

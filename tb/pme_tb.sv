@@ -34,9 +34,11 @@ module pme_tb;
     st_rst_n = !st_reset_pin;
   end
 
-  // raised only while every clock is low
-  always @(scan_change)
+  // changed only while every clock is low
+  always @(scan_change) begin
     scan_mode = scan_mode_pin;
+    scan_en = scan_enable_pin;
+  end
 
   // a stopped oscillator stays low
   initial begin
@@ -353,50 +355,61 @@ module pme_tb;
     bit next_ready;
     ready_at_negedge = host_req_ready === 1'b1;
     core_rst_at_negedge = core_rst_n;
-    if (drop_offer) begin
-      offering = 0;
-      drop_offer = 0;
-    end
-    if (priority_item != null) begin
-      start_offer(priority_item);
-      priority_item = null;
-    end else if (!offering) begin
-      if (host_queue.size() > 0)
-        start_offer(host_queue.pop_front());
-      else if (traffic_pct > 0 && $urandom_range(99) < traffic_pct)
-        start_offer(random_item());
-    end
-    if (offering && current.opcode != 2'd2 && current_generation != model.generation) begin
-      current_generation = model.generation;
-      current_tag = model.new_tag();
-    end
-    valid_now = offering && !(valid_gap_pct > 0 && $urandom_range(99) < valid_gap_pct);
-    valid_changed = valid_now != host_req_valid;
-    host_req_valid <= valid_now;
-    if (valid_now) begin
-      host_req_addr <= current.opcode == 2'd2 ? current.logical : model.physical_address(current.logical);
-      host_req_opcode <= current.opcode;
-      host_req_tag <= current_tag;
+    // in scan shift the inputs hold, or change at random
+    if (shifting) begin
+      if (shift_random) begin
+        host_req_valid <= 1'($urandom_range(1));
+        host_req_addr <= {$urandom, $urandom};
+        host_req_opcode <= 2'($urandom_range(3));
+        host_req_tag <= 16'($urandom);
+        remap_ready <= 1'($urandom_range(1));
+      end
     end else begin
-      host_req_addr <= {$urandom, $urandom};
-      host_req_opcode <= 2'($urandom_range(3));
-      host_req_tag <= 16'($urandom);
-    end
+      if (drop_offer) begin
+        offering = 0;
+        drop_offer = 0;
+      end
+      if (priority_item != null) begin
+        start_offer(priority_item);
+        priority_item = null;
+      end else if (!offering) begin
+        if (host_queue.size() > 0)
+          start_offer(host_queue.pop_front());
+        else if (traffic_pct > 0 && $urandom_range(99) < traffic_pct)
+          start_offer(random_item());
+      end
+      if (offering && current.opcode != 2'd2 && current_generation != model.generation) begin
+        current_generation = model.generation;
+        current_tag = model.new_tag();
+      end
+      valid_now = offering && !(valid_gap_pct > 0 && $urandom_range(99) < valid_gap_pct);
+      valid_changed = valid_now != host_req_valid;
+      host_req_valid <= valid_now;
+      if (valid_now) begin
+        host_req_addr <= current.opcode == 2'd2 ? current.logical : model.physical_address(current.logical);
+        host_req_opcode <= current.opcode;
+        host_req_tag <= current_tag;
+      end else begin
+        host_req_addr <= {$urandom, $urandom};
+        host_req_opcode <= 2'($urandom_range(3));
+        host_req_tag <= 16'($urandom);
+      end
 
-    // remap ready
-    if (remap_force_low) begin
-      next_ready = 0;
-    end else if (remap_stall > 0) begin
-      remap_stall--;
-      next_ready = 0;
-    end else if (remap_stall_permille > 0 && $urandom_range(999) < remap_stall_permille) begin
-      remap_stall = remap_stall_min + $urandom_range(remap_stall_max - remap_stall_min);
-      next_ready = 0;
-    end else begin
-      next_ready = $urandom_range(99) < remap_ready_pct;
+      // remap ready
+      if (remap_force_low) begin
+        next_ready = 0;
+      end else if (remap_stall > 0) begin
+        remap_stall--;
+        next_ready = 0;
+      end else if (remap_stall_permille > 0 && $urandom_range(999) < remap_stall_permille) begin
+        remap_stall = remap_stall_min + $urandom_range(remap_stall_max - remap_stall_min);
+        next_ready = 0;
+      end else begin
+        next_ready = $urandom_range(99) < remap_ready_pct;
+      end
+      remap_ready_changed = next_ready != remap_ready;
+      remap_ready <= next_ready;
     end
-    remap_ready_changed = next_ready != remap_ready;
-    remap_ready <= next_ready;
   end
 
   always @(host_req_ready)
@@ -406,7 +419,7 @@ module pme_tb;
     remap_valid_now = remap_valid === 1'b1;
 
   always @(posedge core_clk) begin
-    if (armed) begin
+    if (armed && !shifting) begin
       // reset behaviour of the core outputs
       if (!core_rst_n) begin
         model.check(host_req_ready !== 1'b1, "host_req", "host_req_ready is 1 during the core reset");
@@ -470,6 +483,9 @@ module pme_tb;
       last_remap_status = remap_status;
       last_remap_lines = remap_lines;
       last_remap_started = remap_started;
+    end else if (shifting) begin
+      // an update offered before the shift is lost with it
+      last_remap_valid = 0;
     end
     if (trace && (host_req_ready === 1'b1) != host_ready_seen)
       $display("[%0.3f ns] host_req_ready %0d", $realtime, host_req_ready);

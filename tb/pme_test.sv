@@ -15,6 +15,9 @@ package pme_test_pkg;
   // capture, where only the sequencer's hold of host_req_ready opens a slot
   localparam int SCAN_STREAM_BOUND = 450;
 
+  // scan_clk cycles of each scan shift
+  localparam int SHIFT_CYCLES = 300;
+
   `define WAIT_UNTIL(condition, cycles, what) \
     begin \
       int waited = 0; \
@@ -1340,6 +1343,125 @@ package pme_test_pkg;
     endtask
 
     // ---------------------------------------------------------------
+    // scan shift from a live swap, then all three resets
+
+    // Shifting leaves arbitrary values in every register, so the model takes the shift as all three
+    // resets at once, at its start. Descriptors pushed before it get no update, requests taken
+    // before it may be lost, and every line of a known page is undefined until written again.
+    task enter_shift(bit inputs_random);
+      clocks_stopped = 1;
+      #(20.0);
+      scan_clock_low();
+      shifting = 1;
+      shift_random = inputs_random;
+      model.core_reset();
+      model.tier_reset(0);
+      model.tier_reset(1);
+      scan_mode_pin = 1;
+      -> scan_change;
+      #(1.0);
+      scan_enable_pin = 1;
+      -> scan_change;
+      if (inputs_random)
+        $display("[%0.3f ns] scan shift, inputs changing at random", $realtime);
+      else
+        $display("[%0.3f ns] scan shift, inputs held", $realtime);
+    endtask
+
+    // The pins fall before the functional clocks restart, so that the block runs no functional edge
+    // on shifted state. The controllers are reset with their tiers and lose their contents.
+    task leave_shift();
+      scan_clock_low();
+      scan_enable_pin = 0;
+      -> scan_change;
+      #(1.0);
+      scan_mode_pin = 0;
+      -> scan_change;
+      core_reset_pin = 1;
+      ft_reset_pin = 1;
+      st_reset_pin = 1;
+      -> reset_change;
+      shifting = 0;
+      host_queue.delete();
+      drop_offer = 1;
+      #(1.0);
+      clocks_stopped = 0;
+      $display("[%0.3f ns] scan_mode 0, all three resets asserted, functional clocks running", $realtime);
+
+      // at least 26 slow, 32 fast and 40 core cycles, released away from every edge
+      #(40.2);
+      core_reset_pin = 0;
+      ft_reset_pin = 0;
+      st_reset_pin = 0;
+      -> reset_change;
+      $display("[%0.3f ns] all three resets released", $realtime);
+    endtask
+
+    // Scan shift stops a swap mid-way under host traffic, with controllers that stall at random and
+    // the DONE update of an earlier swap waiting. With the inputs held, both controllers first stop
+    // taking commands and beats, so that the shift begins with an offer waiting at a port. After the
+    // resets the block must work as after power-up.
+    task shift_live(bit inputs_random);
+      string name = inputs_random ? "after scan shift with inputs changing at random"
+                                  : "after scan shift with inputs held";
+      bit [39:0] slow;
+      bit [39:0] fast;
+      int first;
+      int second;
+      int offered = 0;
+      int taken;
+      moderate_backpressure();
+      traffic_pct = 60;
+      write_pct = 50;
+      focus_pct = 70;
+      valid_gap_pct = 10;
+      remap_force_low = 1;
+      pick_pair(slow, fast);
+      push_swap(slow, fast, first);
+      `WAIT_UNTIL(remap_valid_seen, 8000, "the DONE update of the first swap")
+      pick_pair(slow, fast);
+      push_swap(slow, fast, second);
+      `WAIT_UNTIL(model.swaps[second].writes_taken[0] >= 16 && model.swaps[second].writes_taken[1] >= 16, 8000,
+                  "16 engine writes of the second swap on each tier")
+      if (!inputs_random) begin
+        for (int tier = 0; tier < 2; tier++) begin
+          cmd_force_low[tier] = 1;
+          wr_force_low[tier] = 1;
+        end
+        wait_core(20);
+        model.check(command_waiting[0] || beat_waiting[0] || command_waiting[1] || beat_waiting[1], "test",
+                    "no command or write beat waiting at a tier port before the shift");
+      end
+      $display("[%0.3f ns] swap %0d at %0d and %0d lines written, ft command %0d beat %0d waiting, st command %0d beat %0d waiting, update %0d waiting",
+               $realtime, second, model.swaps[second].writes_done[0], model.swaps[second].writes_done[1],
+               command_waiting[0], beat_waiting[0], command_waiting[1], beat_waiting[1], remap_valid_seen);
+
+      enter_shift(inputs_random);
+      repeat (SHIFT_CYCLES) @(scan_fall);
+      for (int tier = 0; tier < 2; tier++) begin
+        cmd_force_low[tier] = 0;
+        wr_force_low[tier] = 0;
+      end
+      remap_force_low = 0;
+      leave_shift();
+
+      // no descriptor was pushed since the shift, so no update may come
+      taken = model.requests_taken;
+      repeat (100) begin
+        @(core_tick);
+        if (remap_valid_seen)
+          offered++;
+      end
+      model.check(offered == 0, "remap",
+                  $sformatf("%s: remap_valid 1 in %0d of 100 cycles after the resets", name, offered));
+      $display("[%0.3f ns] %0d host requests taken in 100 cycles after the resets", $realtime,
+               model.requests_taken - taken);
+      set_enable(1);
+      checked_swap(name);
+      check_controllers_quiet(name);
+    endtask
+
+    // ---------------------------------------------------------------
     // scan capture: scan_clk clocks all three domains, scan_en at 0
 
     task enter_scan();
@@ -1361,6 +1483,10 @@ package pme_test_pkg;
       write_pct = 50;
       focus_pct = 50;
       checked_swap("before scan mode");
+      shift_live(0);
+      shift_live(1);
+
+      ideal_controllers();
       enter_scan();
 
       // host path on scan_clk

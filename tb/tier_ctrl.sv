@@ -173,7 +173,7 @@ module tier_ctrl #(
   // sample the port
   always @(posedge clk) begin
     cycle++;
-    if (armed) begin
+    if (armed && !shifting) begin
       if (!rst_n && $realtime - model.tier_reset_ns[TIER] < reset_window_ns[TIER]) begin
         sample_in_window();
       end else if (!rst_n) begin
@@ -188,10 +188,15 @@ module tier_ctrl #(
         attach_data();
         execute_pending();
       end
+    end else if (shifting) begin
+      last_valid = 0;
+      last_wr_valid = 0;
     end
     waiting_writes[TIER] = write_orders.size();
     orphan_lines[TIER] = lines_in.size();
     half_beat[TIER] = have_low;
+    command_waiting[TIER] = cmd_valid === 1'b1 && !cmd_ready;
+    beat_waiting[TIER] = wr_valid === 1'b1 && !wr_ready;
   end
 
   task automatic sample_command();
@@ -306,7 +311,14 @@ module tier_ctrl #(
 
   // drive the controller's outputs half a cycle ahead of the edge
   always @(negedge clk) begin
-    if (!rst_n) begin
+    if (shifting) begin
+      if (shift_random) begin
+        cmd_ready <= 1'($urandom_range(1));
+        wr_ready <= 1'($urandom_range(1));
+        rd_valid <= 1'($urandom_range(1));
+        rd_data <= {8{$urandom}};
+      end
+    end else if (!rst_n) begin
       if (cmd_force_high[TIER])
         cmd_ready <= 1;
       else
