@@ -175,6 +175,10 @@ fails = "bench"
 patch = "tests/faults/host_ignores_starved_sequencer.patch"   # row 3
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/checks_on_in_shift.patch"   # tier port checks fire in scan shift
+fails = "bench"
+
 # Each gate left off its output must fail the run that resets core while the output is 1.
 [[fault]]
 patch = "tests/faults/ready_not_gated.patch"   # row 33
