@@ -347,7 +347,7 @@ During its own reset a tier port offers no command and no write data, and ignore
 
 The first tier edge after a tier's reset pin falls can still show a command or a write beat offered, because the valid outputs take up to 400 ps (300 ps) to fall. Both sides count a command or a beat as handed over at an edge at which its valid and its ready are both 1 at the pins. The block makes that count in one register for commands (the take pointer of the port's two command slots) and one for beats (the written-line count that core reads). Of the port's registers that keep their value through the reset, these two are the only ones that see it as it falls. The port's other registers are cleared at a clock edge of its own, two edges after the pin, and the command FIFO's pointers and the slots change only at such edges, so a reset that falls anywhere in a tier cycle leaves them in agreement.
 
-The edge is the one at the block's tier clock pin. Each counting register stops counting earlier, measured from that edge, than the pins stop showing the valid (the count window is shorter than the output's earliest fall, which ``make reset-path`` checks on the routed layout at SS and FF). The reset also reaches the counting registers along paths of different lengths, and their clock arrives later than the edge at the pin, so a pin that falls just after the edge can still stop the count of a command taken at that edge. The block allows for that up to 100 ps after the edge, which ``make reset-path`` also checks (73.3 ps at most on release 1.4's layout, the fast tier's take pointer at SS, run 19). So, for a command offered at an edge with ``*_cmd_ready`` at 1:
+The edge is the one at the block's tier clock pin. Each counting register stops counting earlier, measured from that edge, than the pins stop showing the valid (the count window is shorter than the output's earliest fall, which ``make reset-path`` checks on the routed layout at SS and FF). The reset also reaches the counting registers along paths of different lengths, and their clock arrives later than the edge at the pin, so a pin that falls just after the edge can still stop the count of a command taken at that edge. The block allows for that up to 100 ps after the edge, which ``make reset-path`` also checks (70.0 ps at most on release 1.5's layout, the fast tier's take pointer at SS, run 23). So, for a command offered at an edge with ``*_cmd_ready`` at 1:
 
 .. list-table::
    :header-rows: 1

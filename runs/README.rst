@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is a run that decided something. Up to run 3, timing is the slow corner (SS) after global placement with placement parasitics, ideal clocks, 5 % derates and the specification's uncertainty, read from the placed DEF by ``scripts/place_timing.tcl`` with ``constraints/func.sdc``; hold, routing overflow and DRC are not reached there. Runs 4 and 7 to 14 are the sign-off command's whole runs on the routed layout (extracted parasitics, propagated clocks), and run 6 is its slack, clocks, electrical, routing and IR checks alone; their WNS is the worst setup slack at SS in func, and hold the worst over modes and corners. Cells are instances after global placement without well taps. Records of the runs are in the files named in the first column. ``signoff.csv`` is written by the sign-off command's ``--record`` option, last by run 20, which wrote release 1.4's figures under ``pme_top`` (runs 18 and 19 wrote the same); the rows of release 1.2's changed layout (``pme_top-eco``, runs 15 and 16) stay as they were. The Placement overflow column gives global-routing overflow from run 10 on.
+Each row is a run that decided something. Up to run 3, timing is the slow corner (SS) after global placement with placement parasitics, ideal clocks, 5 % derates and the specification's uncertainty, read from the placed DEF by ``scripts/place_timing.tcl`` with ``constraints/func.sdc``; hold, routing overflow and DRC are not reached there. Runs 4 and 7 to 14 are the sign-off command's whole runs on the routed layout (extracted parasitics, propagated clocks), and run 6 is its slack, clocks, electrical, routing and IR checks alone; their WNS is the worst setup slack at SS in func, and hold the worst over modes and corners. Cells are instances after global placement without well taps. Records of the runs are in the files named in the first column. ``signoff.csv`` is written by the sign-off command's ``--record`` option, last by run 23, which wrote release 1.5's figures under ``pme_top`` (run 22 wrote the same before it was lost; release 1.4's, from runs 18 to 20, are in the file at commit 1b624fa); the rows of release 1.2's changed layout (``pme_top-eco``, runs 15 and 16) stay as they were. The Placement overflow column gives global-routing overflow from run 10 on.
 
 RTL freeze
 ==========
@@ -249,3 +249,30 @@ The one RTL change since then is release 1.2's, folded into ``rtl/pme_top.sv`` a
      - not read
      - not read
      - 47,057 / 7,730.5
+   * - `epoch_pass <epoch_pass.rst>`_ run 21
+     - 395933a to b33bc7d in the working tree
+     - ``make signoff`` on release 1.5's RTL and constraints: sign-off failed only on the faults check (release 1.3's tier port fault no longer applied to the changed port), and the overflow and start-utilization checks failed before they were listed; the bench, coverage, mutant, gate-level and faults checks then passed on the final bench
+     - +81.8 / +217.1 / +268.5 (SS / TT / FF)
+     - 0
+     - +13.1 at FF (func), +13.2 (shift)
+     - 131
+     - 0 (router), 0 (deck)
+     - 47,010 / 7,733.7
+   * - `epoch_pass <epoch_pass.rst>`_ run 22
+     - b33bc7d (release 1.5), clean clone
+     - ``make -j2 signoff SIGNOFF_ARGS=--record``, lost with its machine before its report was read; only the figures it recorded survived, the same as run 23's
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - `epoch_pass <epoch_pass.rst>`_ run 23
+     - b33bc7d (release 1.5), clean clone
+     - ``make -j2 signoff SIGNOFF_ARGS=--record``: run 21's layout byte for byte, SIGNOFF PASS (30 checks) and every own check, overflow and start utilization listed misses; then ``--release`` on its build (SIGNOFF PASS, 31 checks), views (19 of 19), model-arcs (32,628 arcs, none failing), the tier reset sweeps at SS and FF, both sweep and reset-path cases, hand-off figures and the picture
+     - as run 21
+     - 0
+     - as run 21
+     - 131
+     - 0 (router), 0 (deck)
+     - as run 21
