@@ -29,7 +29,7 @@ handshake assertions fired about 13 ns into shift. Every assertion of the RTL (e
 disabled while ``scan_mode`` is not 0. The modules take ``scan_mode`` as an input that only their
 checks read, so the netlist is unchanged by it.
 
-**Exception pins that are no endpoints.** The scan clock's hold false path through the reset
+**Exception pins that are not endpoints.** The scan clock's hold false path through the reset
 synchronizers' last stages ended at ``*/D``, which also matched the D inputs of 1,238 four- and
 five-input gates. The timer warned (STA-1551) and the placement check printed it as a note. The
 ``-to`` list now names the registers' D pins (11,619) and the clock gates' ENA pins (100), the flow
@@ -138,10 +138,12 @@ Then, on its build:
   through logic.
 - ``make handoff-figures RUN_NAME=run_23`` and ``make layout-picture``.
 
-Not run
-=======
+Not covered
+===========
 
 The bench's core resets inside a tier reset start 11.2 to 12.8 ns after the tier pin, and cover
 two of the four pairs of reset tier and stalled tier. One that starts 4 ns after the tier pin comes
-before the other port has seen the abort and does not reach the defect (``tb/README.rst``). The scan shift cases assert the resets while every clock is stopped and do not
-try the clocks running before the resets.
+before the other port has seen the abort and does not reach the defect (``tb/README.rst``). The
+scan shift cases assert the resets while every clock is stopped, and do not try the clocks running
+before the resets. Sign-off's fault for the checks in shift turns on the tier ports' assertions
+only, not those of the other seven modules.
