@@ -75,7 +75,7 @@ In functional operation ``scan_mode`` and ``scan_en`` must be 0 and ``scan_clk``
 
 Each functional clock passes a clock mux beside its pin, which selects ``scan_clk`` while ``scan_mode`` is 1. The muxes are plain multiplexers (``rtl/clock_mux.sv``), so ``scan_mode`` must change only while ``scan_clk`` and the functional clocks are all stopped at 0. Otherwise a short pulse can reach the clock trees. ``scan_en`` is also the test enable of the block's clock gates, so every gated register is clocked while it is 1.
 
-While ``scan_mode`` is 1 the synchronized resets are held inactive inside the block, so the chains shift whatever the reset pins do. Shifting leaves arbitrary values in every register, so all three resets must be asserted after scan before the block is used again.
+While ``scan_mode`` is 1 the synchronized resets are held inactive inside the block, so the chains shift whatever the reset pins do. Shifting leaves arbitrary values in every register, so all three resets must be asserted after scan, before any functional clock runs again, and held for at least 16 cycles of each clock, as the interface document asks (Clocks and resets). Until the resets the outputs show arbitrary values to the transaction layer and the controllers, and the RTL's assertions check rules that do not yet hold.
 
 The sign-off modes time only these two states, ``func`` and ``shift``. Capture with ``scan_clk`` (``scan_mode`` 1, ``scan_en`` 0) is not timed by any mode.
 
